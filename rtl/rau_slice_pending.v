@@ -1,0 +1,219 @@
+// Slice pending table
+module rau_slice_pending #(
+    parameter ENTRIES = 40
+) (
+    input clk,
+    input reset_n,
+
+    input [41:0] match_line,
+    output match_hit,
+    output reg [5:0] match_index,
+    output reg [5:0] match_tail,
+    output free_any,
+    output [5:0] free_index,
+
+    input allocate,
+    input [5:0] allocate_slot,
+    input [2:0] allocate_state,
+    input append,
+    input [5:0] append_slot,
+    input retire,
+    input [5:0] retire_index,
+    input head_write,
+    input [5:0] head_index,
+    input [5:0] head_slot,
+    input [3:0] state_write,
+    input [23:0] state_index,
+    input [11:0] state_value,
+
+    input [5:0] lookup_index,
+    output lookup_waiting,
+    output [5:0] lookup_head,
+
+    output issue_any,
+    output [5:0] issue_index,
+    output reg [5:0] issue_head,
+    output reply_any,
+    output [5:0] reply_index,
+    output reg [5:0] reply_head,
+    output next_any,
+    output [5:0] next_index,
+    output reg [5:0] next_head,
+    output reg next_last,
+
+    output any_valid
+);
+
+    localparam [2:0] WAIT = 3'd0;
+    localparam [2:0] ISSUE = 3'd1;
+    localparam [2:0] REPLY = 3'd2;
+    localparam [2:0] NEXT = 3'd3;
+
+    wire [ENTRIES-1:0] valid;
+    wire [ENTRIES-1:0] hit;
+    wire [ENTRIES-1:0] waiting;
+    wire [ENTRIES-1:0] issuing;
+    wire [ENTRIES-1:0] replying;
+    wire [ENTRIES-1:0] finished;
+    wire [ENTRIES-1:0] single;
+    wire [ENTRIES*6-1:0] head_flat;
+    wire [ENTRIES*6-1:0] tail_flat;
+    wire [ENTRIES-1:0] free_grant;
+    wire [ENTRIES-1:0] issue_grant;
+    wire [ENTRIES-1:0] reply_grant;
+    wire [ENTRIES-1:0] next_grant;
+
+    // Pick the lowest free entry
+    rau_slice_priority #(
+        .WIDTH       (ENTRIES),
+        .INDEX_WIDTH (6)
+    ) u_free_pick (
+        .request (~valid),
+        .any     (free_any),
+        .grant   (free_grant),
+        .index   (free_index)
+    );
+
+    // Entries
+    genvar entry;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : table_entry
+            localparam [5:0] INDEX = entry;
+            reg valid_q;
+            reg [41:0] line_q;
+            reg [5:0] head_q;
+            reg [5:0] tail_q;
+            reg [2:0] state_q;
+
+            wire allocate_here = allocate && free_grant[entry];
+
+            always @(posedge clk) begin
+                if (!reset_n)
+                    valid_q <= 1'b0;
+                else if (allocate_here)
+                    valid_q <= 1'b1;
+                else if (retire && retire_index == INDEX)
+                    valid_q <= 1'b0;
+            end
+
+            always @(posedge clk) begin
+                if (allocate_here)
+                    line_q <= match_line;
+            end
+
+            always @(posedge clk) begin
+                if (allocate_here)
+                    head_q <= allocate_slot;
+                else if (head_write && head_index == INDEX)
+                    head_q <= head_slot;
+            end
+
+            always @(posedge clk) begin
+                if (allocate_here)
+                    tail_q <= allocate_slot;
+                else if (append && hit[entry])
+                    tail_q <= append_slot;
+            end
+
+            always @(posedge clk) begin
+                if (!reset_n)
+                    state_q <= WAIT;
+                else if (allocate_here)
+                    state_q <= allocate_state;
+                else if (state_write[0] && state_index[5:0] == INDEX)
+                    state_q <= state_value[2:0];
+                else if (state_write[1] && state_index[11:6] == INDEX)
+                    state_q <= state_value[5:3];
+                else if (state_write[2] && state_index[17:12] == INDEX)
+                    state_q <= state_value[8:6];
+                else if (state_write[3] && state_index[23:18] == INDEX)
+                    state_q <= state_value[11:9];
+            end
+
+            assign valid[entry] = valid_q;
+            assign hit[entry] = valid_q && line_q == match_line;
+            assign waiting[entry] = valid_q && state_q == WAIT;
+            assign issuing[entry] = valid_q && state_q == ISSUE;
+            assign replying[entry] = valid_q && state_q == REPLY;
+            assign finished[entry] = valid_q && state_q == NEXT;
+            assign single[entry] = head_q == tail_q;
+            assign head_flat[entry*6 +: 6] = head_q;
+            assign tail_flat[entry*6 +: 6] = tail_q;
+        end
+    endgenerate
+
+    // Encode the hit, at most one entry holds a line
+    integer position;
+    integer candidate;
+
+    assign match_hit = |hit;
+
+    always @(*) begin
+        match_index = 6'd0;
+        match_tail = 6'd0;
+        for (position = 0; position < ENTRIES; position = position + 1) begin
+            if (hit[position]) begin
+                match_index = match_index | position[5:0];
+                match_tail = match_tail | tail_flat[position*6 +: 6];
+            end
+        end
+    end
+
+    // Look up a response by entry number
+    wire [63:0] waiting_wide = {{(64-ENTRIES){1'b0}}, waiting};
+    wire [383:0] head_wide = {{(64-ENTRIES)*6{1'b0}}, head_flat};
+
+    assign lookup_waiting = waiting_wide[lookup_index];
+    assign lookup_head = head_wide[lookup_index*6 +: 6];
+
+    // Pick entries with work for the send path and for advancing
+    rau_slice_priority #(
+        .WIDTH       (ENTRIES),
+        .INDEX_WIDTH (6)
+    ) u_issue_pick (
+        .request (issuing),
+        .any     (issue_any),
+        .grant   (issue_grant),
+        .index   (issue_index)
+    );
+
+    rau_slice_priority #(
+        .WIDTH       (ENTRIES),
+        .INDEX_WIDTH (6)
+    ) u_reply_pick (
+        .request (replying),
+        .any     (reply_any),
+        .grant   (reply_grant),
+        .index   (reply_index)
+    );
+
+    rau_slice_priority #(
+        .WIDTH       (ENTRIES),
+        .INDEX_WIDTH (6)
+    ) u_next_pick (
+        .request (finished),
+        .any     (next_any),
+        .grant   (next_grant),
+        .index   (next_index)
+    );
+
+    always @(*) begin
+        issue_head = 6'd0;
+        reply_head = 6'd0;
+        next_head = 6'd0;
+        next_last = 1'b0;
+        for (candidate = 0; candidate < ENTRIES; candidate = candidate + 1) begin
+            if (issue_grant[candidate])
+                issue_head = issue_head | head_flat[candidate*6 +: 6];
+            if (reply_grant[candidate])
+                reply_head = reply_head | head_flat[candidate*6 +: 6];
+            if (next_grant[candidate]) begin
+                next_head = next_head | head_flat[candidate*6 +: 6];
+                next_last = next_last | single[candidate];
+            end
+        end
+    end
+
+    assign any_valid = |valid;
+
+endmodule

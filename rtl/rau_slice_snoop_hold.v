@@ -1,0 +1,92 @@
+// Slice snoop-hold queue
+module rau_slice_snoop_hold (
+    input clk,
+    input reset_n,
+
+    input push,
+    input [9:0] push_tag,
+    input [5:0] push_entry,
+    input release_entry,
+    input [5:0] release_index,
+
+    output full,
+    output empty,
+    output answer_valid,
+    output reg [9:0] answer_tag,
+    input answer_taken
+);
+
+    wire [3:0] valid;
+    wire [3:0] released;
+    wire [3:0] answer_grant;
+    wire [39:0] tag_flat;
+    wire [1:0] answer_index;
+
+    // Push into the lowest empty place, answer the lowest released one
+    wire [3:0] open = ~valid;
+    wire [3:0] open_grant = open & ~{|open[2:0], |open[1:0], open[0], 1'b0};
+
+    rau_slice_priority #(
+        .WIDTH       (4),
+        .INDEX_WIDTH (2)
+    ) u_answer_pick (
+        .request (valid & released),
+        .any     (answer_valid),
+        .grant   (answer_grant),
+        .index   (answer_index)
+    );
+
+    genvar place;
+    generate
+        for (place = 0; place < 4; place = place + 1) begin : held_snoop
+            reg valid_q;
+            reg released_q;
+            reg [9:0] tag_q;
+            reg [5:0] entry_q;
+
+            wire push_here = push && open_grant[place];
+
+            always @(posedge clk) begin
+                if (!reset_n)
+                    valid_q <= 1'b0;
+                else if (push_here)
+                    valid_q <= 1'b1;
+                else if (answer_taken && answer_grant[place])
+                    valid_q <= 1'b0;
+            end
+
+            always @(posedge clk) begin
+                if (!reset_n)
+                    released_q <= 1'b0;
+                else if (push_here)
+                    released_q <= 1'b0;
+                else if (release_entry && valid_q && entry_q == release_index)
+                    released_q <= 1'b1;
+            end
+
+            always @(posedge clk) begin
+                if (push_here) begin
+                    tag_q <= push_tag;
+                    entry_q <= push_entry;
+                end
+            end
+
+            assign valid[place] = valid_q;
+            assign released[place] = released_q;
+            assign tag_flat[place*10 +: 10] = tag_q;
+        end
+    endgenerate
+
+    always @(*) begin
+        case (answer_index)
+            2'd0: answer_tag = tag_flat[9:0];
+            2'd1: answer_tag = tag_flat[19:10];
+            2'd2: answer_tag = tag_flat[29:20];
+            default: answer_tag = tag_flat[39:30];
+        endcase
+    end
+
+    assign full = open == 4'b0;
+    assign empty = valid == 4'b0;
+
+endmodule

@@ -1,0 +1,191 @@
+// Slice down-link send
+
+module rau_top_downlink (
+    input  wire          clk,
+    input  wire          rst_sync_n,
+
+    input  wire          req_valid,
+    input  wire [2:0]    req_slice,
+    input  wire [223:0]  req_beat,
+    input  wire          req_before_snp,
+    output wire          req_taken,
+
+    input  wire          snp_valid,
+    input  wire [2:0]    snp_slice,
+    input  wire [63:0]   snp_message,
+    output wire          snp_taken,
+
+    input  wire          wb_valid,
+    input  wire [2:0]    wb_slice,
+    input  wire [575:0]  wb_message,
+    input  wire          wb_before_snp,
+    output wire          wb_done,
+
+    input  wire          rsp_valid,
+    input  wire [2:0]    rsp_slice,
+    input  wire [575:0]  rsp_message,
+    output wire          rsp_done,
+
+    output wire [7:0]    dn_load,
+    output wire [7:0]    dn_valid,
+    output wire [15:0]   dn_class,
+    output wire [1791:0] dn_data,
+    input  wire [31:0]   dn_credit
+);
+
+    localparam [3:0] OP_READ = 4'd10;
+
+    // count slice buffers per class
+    wire [7:0] request_room;
+    wire [7:0] writeback_room;
+    wire [7:0] snoop_room;
+    wire [7:0] response_room;
+    wire [7:0] req_sent;
+    wire [7:0] wb_sent;
+    wire [7:0] snp_sent;
+    wire [7:0] rsp_sent;
+
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_credit
+            reg [3:0] credit_in;
+            reg [2:0] request_credits;
+            reg [2:0] writeback_credits;
+            reg [2:0] snoop_credits;
+            reg [2:0] response_credits;
+
+            always @(posedge clk) begin
+                if (!rst_sync_n)
+                    credit_in <= 4'd0;
+                else
+                    credit_in <= dn_credit[4*k +: 4];
+            end
+
+            // Form the sums from registers, so the late send only selects.
+            wire [2:0] request_sum = request_credits + {2'd0, credit_in[0]};
+            wire [2:0] writeback_sum = writeback_credits + {2'd0, credit_in[1]};
+            wire [2:0] snoop_sum = snoop_credits + {2'd0, credit_in[2]};
+            wire [2:0] response_sum = response_credits + {2'd0, credit_in[3]};
+
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    request_credits <= 3'd0;
+                    writeback_credits <= 3'd0;
+                    snoop_credits <= 3'd0;
+                    response_credits <= 3'd0;
+                end else begin
+                    request_credits <= req_sent[k] ? request_sum - 3'd1 : request_sum;
+                    writeback_credits <= wb_sent[k] ? writeback_sum - 3'd1 : writeback_sum;
+                    snoop_credits <= snp_sent[k] ? snoop_sum - 3'd1 : snoop_sum;
+                    response_credits <= rsp_sent[k] ? response_sum - 3'd1 : response_sum;
+                end
+            end
+
+            assign request_room[k] = request_credits != 3'd0;
+            assign writeback_room[k] = writeback_credits != 3'd0;
+            assign snoop_room[k] = snoop_credits != 3'd0;
+            assign response_room[k] = response_credits != 3'd0;
+        end
+    endgenerate
+
+    // Two lanes feed the slice links. Remote responses and writebacks share
+    // one, requests and snoops the other, and each lane moves one beat per
+    // cycle. A remote response wins its lane and its slice link.
+    wire [7:0] rsp_target = 8'd1 << rsp_slice;
+    wire [7:0] wb_target = 8'd1 << wb_slice;
+    wire [7:0] req_target = 8'd1 << req_slice;
+    wire [7:0] snp_target = 8'd1 << snp_slice;
+
+    wire rsp_go = rsp_valid & ((response_room & rsp_target) != 8'd0);
+    wire [7:0] link_busy = rsp_go ? rsp_target : 8'd0;
+
+    // The older of the request and snoop heads takes the other lane.
+    wire req_ready = req_valid & ((request_room & req_target & ~link_busy) != 8'd0);
+    wire snp_ready = snp_valid & ((snoop_room & snp_target & ~link_busy) != 8'd0);
+    wire wb_ready = wb_valid & !rsp_go & ((writeback_room & wb_target) != 8'd0);
+    wire req_first = req_ready & (req_before_snp | !snp_ready);
+    wire snp_first = snp_ready & !req_first;
+
+    // When a writeback and the other lane meet on one link, the older goes.
+    // A request that is let through is always older than any writeback for
+    // its slice.
+    wire meet_req = req_first & wb_ready & (req_slice == wb_slice);
+    wire meet_snp = snp_first & wb_ready & (snp_slice == wb_slice);
+    wire req_go = req_first;
+    wire snp_go = snp_first & !(meet_snp & wb_before_snp);
+    wire wb_go = wb_ready & !meet_req & !(meet_snp & !wb_before_snp);
+
+    assign rsp_sent = rsp_go ? rsp_target : 8'd0;
+    assign wb_sent = wb_go ? wb_target : 8'd0;
+    assign req_sent = req_go ? req_target : 8'd0;
+    assign snp_sent = snp_go ? snp_target : 8'd0;
+    assign req_taken = req_go;
+    assign snp_taken = snp_go;
+
+    // cut lines into beats
+    reg  [1:0]   wb_beat;
+    reg  [1:0]   rsp_beat;
+    wire         rsp_line = rsp_message[3:0] == OP_READ;
+    wire [223:0] wb_data = wb_beat[1] ? {96'd0, wb_message[575:448]} : (wb_beat[0] ? wb_message[447:224] : wb_message[223:0]);
+    wire [223:0] rsp_data = rsp_beat[1] ? {96'd0, rsp_message[575:448]} : (rsp_beat[0] ? rsp_message[447:224] : rsp_message[223:0]);
+
+    assign wb_done = wb_go & (wb_beat == 2'd2);
+    assign rsp_done = rsp_go & (!rsp_line | (rsp_beat == 2'd2));
+
+    always @(posedge clk) begin
+        if (!rst_sync_n)
+            wb_beat <= 2'd0;
+        else if (wb_done)
+            wb_beat <= 2'd0;
+        else if (wb_go)
+            wb_beat <= wb_beat + 2'd1;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n)
+            rsp_beat <= 2'd0;
+        else if (rsp_done)
+            rsp_beat <= 2'd0;
+        else if (rsp_go)
+            rsp_beat <= rsp_beat + 2'd1;
+    end
+
+    // select lane beats
+    wire [223:0] line_lane = rsp_go ? rsp_data : wb_data;
+    wire [1:0]   line_class = rsp_go ? 2'd3 : 2'd1;
+    wire [223:0] host_lane = snp_go ? {160'd0, snp_message} : req_beat;
+    wire [1:0]   host_class = snp_go ? 2'd2 : 2'd0;
+
+    // load the down-link registers
+    wire [7:0] line_load = rsp_sent | wb_sent;
+    wire [7:0] host_load = req_sent | snp_sent;
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_link
+            reg         valid;
+            reg [1:0]   beat_class;
+            reg [223:0] data;
+
+            always @(posedge clk) begin
+                if (!rst_sync_n)
+                    valid <= 1'b0;
+                else
+                    valid <= line_load[k] | host_load[k];
+            end
+
+            always @(posedge clk) begin
+                if (line_load[k] | host_load[k]) begin
+                    beat_class <= line_load[k] ? line_class : host_class;
+                    data <= line_load[k] ? line_lane : host_lane;
+                end
+            end
+
+            assign dn_valid[k] = valid;
+            assign dn_class[2*k +: 2] = beat_class;
+            assign dn_data[224*k +: 224] = data;
+        end
+    endgenerate
+
+    assign dn_load = line_load | host_load;
+
+endmodule
