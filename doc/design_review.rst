@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second review of the plan followed
+and added the cases R2-1 to R2-5. Each finding below has its fix and the
+test or run that covers it. The state is open until that test or run has
+passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A gated slice gets one request. The gate opens for one edge, the
+       registered ``idle_req`` still reads high, and the request sits in
+       the slice's input register until more traffic arrives.
+     - serious
+     - A wake register per slice, set on every down-link load. The gate
+       enable comes from registers only and closes only after three cycles
+       without load with ``idle_req`` high. ``idle_req`` counts the input
+       registers as busy and resets low.
+     - bench run ``test=dr1``
+   * - DR-2
+     - Copies indexed by pending entry keep an RFO's entry until the
+       writeback, so a host holding 33 RFO lines stops every slice. Freeing
+       the entry lets a later RFO overwrite the copy.
+     - serious
+     - Entries free when the line leaves for the host. Copies live in a
+       64-line pool and are never replaced (see R2-2 and R2-3).
+     - bench run ``test=dr2``
+   * - DR-3
+     - Random addresses load slices unevenly, and an in-order ``host_req``
+       with no parking gives 0.54 to 0.57 operations a cycle.
+     - serious
+     - Requests with no free entry park in their slot, in order.
+       ``ENTRIES`` is sized with the reference model.
+     - sizing table in the sizing document; bench run ``test=workload``
+       (``ops_per_kcycle`` at least 640)
+   * - DR-4
+     - Writebacks to seven slices fill ``su_req``, and a miss to the
+       eighth leaves in cycle 14.
+     - serious
+     - First-issue requests win the flit packer. Other scale-up requests
+       get at least one flit in four cycles.
+     - bench run ``test=dr4`` with its 10-cycle assertion
+   * - DR-5
+     - An operation that the window lacks needs two round trips, so 0.64
+       cannot hold for it.
+     - serious
+     - The target is stated for native operations. The emulated figure is
+       reported beside it.
+     - bench runs ``test=workload`` and ``test=emulated``
+   * - DR-6
+     - A slice holds a remote response until it has up-link credit, the
+       response loop backs up into the remote side, and the unit deadlocks.
+     - serious
+     - A remote response is taken into its entry in one step and never
+       waits for up-link credit.
+     - message model; bench run ``test=dr6``
+   * - DR-7
+     - The top leaves reset before its slices, so credits granted at once
+       reach a slice in reset and are lost.
+     - serious
+     - The top grants a slice its credits, and ends the forced gate
+       opening, from a copy of that slice's reset delayed by two cycles.
+     - bench run ``test=reset``
+   * - DR-8
+     - After a reset in mid-traffic, late responses match reused tags.
+     - serious
+     - ``rst_n`` is a link reset at both partners. The remote side returns
+       no response to a request from before the reset and grants credits
+       only after dropping them all. The plan's epoch bit was dropped
+       (R2-4). A response to an entry that is not waiting is dropped.
+     - bench run ``test=reset``
+   * - DR-9
+     - A retry read the live window, so a compare-swap loop could move to
+       another node after a configuration packet.
+     - serious
+     - Each request carries its window's node and native mask on the
+       224-bit down-link.
+     - bench run ``test=dr9``
+   * - DR-10
+     - The stock abstract blocks M6 over a slice, and about 4,100 planned
+       wires of the top have no path.
+     - serious
+     - The slice abstract blocks M1 to M5 and shows only its M6 straps.
+     - first top-level global route; floorplan check
+   * - DR-11
+     - 35% SLVT leaks 3.7 mW and breaks both idle power ratios.
+     - serious
+     - RVT first, LVT for logic, SLVT by swap only, about 10%.
+     - power runs at SS from the idle, two-slice and workload activity
+   * - DR-12
+     - The 69 by 227 um strip leaves 0.141 um2 a cell at 52%.
+     - serious
+     - Grid and outline derived again from the trial slice area.
+     - trial placement of the slice; utilization check
+   * - DR-13
+     - Slices 2 and 3 lie 365 um from the clock root, so 150 ps of
+       latency cannot be met.
+     - minor
+     - Target 220 ps, equal for all eight slices.
+     - top-level clock tree latency report
+   * - DR-14
+     - 1,230 scale-up pins on M5 and M7 alone need 120 um of edge.
+     - minor
+     - Pins on alternate M3, M5 and M7 tracks within the column.
+     - floorplan check
+   * - DR-15
+     - A slice of 72,000 cells passes the size check while not fitting
+       its strip.
+     - minor
+     - None. The planned cells are a ceiling. The floorplan is held by the
+       utilization check at 52%.
+     - utilization check in CI
+   * - DR-16
+     - The ``idle_req`` path to the gate had about 200 ps of slack, not
+       350 ps.
+     - minor
+     - Budget restated at about 200 ps.
+     - slack of that path in the top's and the flat timing reports
+   * - R2-1
+     - Two parked requests to one line get separate entries and run at
+       the same time.
+     - serious
+     - A parked request is matched again when it is offered an entry, and
+       every arrival parks behind any parked request.
+     - pipeline model; bench run ``test=hazards``
+   * - R2-2
+     - Two RFO responses for lines that share a direct-mapped copy index
+       overwrite each other before the first is sent.
+     - serious
+     - An RFO reserves a free copy from a free list when it allocates.
+       Copies are found by tag match.
+     - pipeline model; bench run ``test=dr2``
+   * - R2-3
+     - A writeback whose copy was replaced writes all eight words, erasing
+       another node's update, and has no known destination.
+     - serious
+     - Copies and their node are kept until the host writes the line
+       back. ``RECALL`` asks the host for a line when four or fewer copies
+       are free. An RFO with no free copy parks.
+     - message model; bench run ``test=dr2``
+   * - R2-4
+     - One epoch bit accepts a stale response after two resets, and a
+       reset flop has the same value after every reset.
+     - serious
+     - The remote side grants ``su_req`` credits after a reset only once
+       it has dropped every earlier response. No epoch bit.
+     - bench run ``test=reset`` with two resets in a row
+   * - R2-5
+     - A miss queued behind its own slice's writeback waits up to 16
+       cycles.
+     - serious
+     - First-issue requests have their own up-link class, and beats of
+       different classes interleave in both directions.
+     - bench run ``test=dr4``

@@ -1,0 +1,337 @@
+Verification
+============
+
+The top-level testbench ``rau_tb`` drives ``rau_top`` at its ports, with
+the eight slices as RTL and tested where they stand. A host model and a
+remote model sit on either side of the unit. Both obey the credit and
+reset rules of the interface document, and both check every transfer that
+they receive. The expected results come from a golden memory that applies
+each operation in the order in which the host sent it, so the bench knows
+nothing of how the unit is built.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - file
+     - job
+   * - ``rau_tb``
+     - ``tb/rau_tb.sv``
+     - clock and reset, the runs, the miss-latency and idle monitors, the
+       end-of-run checks
+   * - ``rau_tb_host``
+     - ``tb/rau_tb_host.sv``
+     - host model: configuration packets, atomics, RFOs, writebacks and
+       snoops, answers to ``RECALL``, the golden memory and the check of
+       every response
+   * - ``rau_tb_remote``
+     - ``tb/rau_tb_remote.sv``
+     - remote model: executes every request on its own memory per node,
+       answers after a set number of cycles, checks every flit
+   * - ``rau_tb_memory``
+     - ``tb/rau_tb_memory.sv``
+     - sparse 64-bit word memory, used for the remote side and for the
+       golden copy
+   * - ``rau_tb_pkg``
+     - ``tb/rau_tb_pkg.sv``
+     - opcodes, buffer counts, the slice hash and the atomic results
+
+The package must be compiled first. The bench uses no DPI, writes no
+files and does not look inside ``dut``.
+
+Running the bench
+-----------------
+
+You build the bench with Verilator from the repository root, together
+with the RTL, the SRAM models and the kit's model of the clock-gate cell:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 3 --top-module rau_tb -Mdir build/tb/obj \
+     rtl/*.v rtl/sim/*.v \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+     tb/rau_tb_pkg.sv tb/rau_tb_memory.sv tb/rau_tb_host.sv \
+     tb/rau_tb_remote.sv tb/rau_tb.sv
+   build/tb/obj/Vrau_tb +test=workload +period_ns=1
+
+``+period_ns`` sets the clock period (1.0 ns when it is absent),
+``+seed=N`` changes the random lines and operands, and ``+verbose`` prints
+every transfer at the ports. The same files build
+with ``iverilog -g2012 -s rau_tb`` for a four-state run.
+
+A run prints its phases as it goes, one summary line for each model and
+``BENCH PASS`` or ``BENCH FAIL`` as its last line. Each mismatch is printed
+with its time, its cycle, the port, the transaction and what was expected
+and seen. A run stops after 20 mismatches, when the unit holds work
+without answering for several thousand cycles, and at its watchdog limit.
+
+Models
+------
+
+The host grants 31 credits on ``host_rsp`` and ``host_snprsp`` from cycle 2
+after each reset, unless a run asks for fewer, and returns each credit
+three cycles after the response that used it. It sends a request,
+writeback or snoop whenever it holds a credit for that channel. It answers
+each ``RECALL`` with a writeback of the recalled line 12 cycles later (80
+in ``test=dr2``), and at the end of every run it writes back every line
+that it still holds.
+
+The remote model grants 31 ``su_req`` credits from cycle 2 after each
+reset and returns a credit two cycles after each flit. It executes each
+request when the flit arrives and answers it exactly N cycles after the
+flit's cycle at the pins. An answer comes later only when two requests
+arrive in one flit, since ``su_rsp`` carries one response a cycle, or when
+the unit has no ``su_rsp`` credit free. Each remote node executes a fixed
+set of opcodes natively (all nine, none, or ``ADD``, ``XOR`` and
+``SWAP``), and the windows point at nodes whose set covers their
+``native`` mask.
+
+Another node's writes are made in two ways, only while no operation is in
+flight on the line. Before a writeback the remote model may change one
+word of the line, as a node that wrote it after the RFO. In a compare-swap
+loop it may add a step to the word after the probe and after each failed
+step, a set number of times, so that the loop must retry.
+
+Checks
+------
+
+Every response is checked against the golden memory. An atomic returns
+the old value of its word, zero-extended for 32 bits, and ``RFO_DATA``
+returns the line as it stood when the RFO was sent. ``WB_DONE``,
+``CFG_DONE``, ``ERROR`` and ``RECALL`` must carry the tag and line that the
+interface gives them, with zero in every other field. Every request and
+snoop must be answered exactly once, and no response may come for a tag
+that is not outstanding.
+
+Every flit is checked at the remote side. Its reserved fields must be
+zero, its tag must name the slice of the line and an entry below 40, and
+no tag may have two requests outstanding. An atomic may go natively only
+to a node that executes it. A ``WRITE`` must name a line with a writeback
+outstanding, go to the node that the line was read from, and carry in its
+mask exactly the words that the host changed.
+
+At the end of each run the remote memory of every node is compared word
+by word with the golden memory, after every held line has been written
+back. A write of an unchanged word shows up here as the loss of the other
+node's update.
+
+The credits are checked at both partners. The unit may never hold more
+credits than it has buffers, and it may send a response or a flit only
+with a credit in hand. After each reset no credit pulse may come before
+cycle 2, and the initial pulses must come exactly in the cycles that the
+reset timeline gives (cycles 2 to 5 on ``host_req`` and ``su_rsp``, 2 and
+3 on ``host_wb`` and ``host_snp``). At the end of a run every credit must
+be back.
+
+Some requests are watched from their cycle on ``host_req`` to their first
+half on ``su_req``, and each must take at most 10 cycles. In four-state
+simulation no valid or credit output of the unit may be unknown after
+reset.
+
+Rules where the interface leaves a choice
+-----------------------------------------
+
+The interface leaves a few outcomes open at the ports. The bench takes the
+following rules for them and checks nothing more.
+
+- A snoop and a request to the same free line, sent in the same cycle,
+  may get either snoop result. The interface fixes the result only for
+  their arrival at the slice in one cycle, and the two channels can reach
+  the slice in either order.
+- A request and a writeback to one line are sent at least 16 cycles apart,
+  and the golden memory orders them as sent. Each channel is in order, but
+  the channels are not ordered among themselves.
+- After every reset the bench sends a configuration packet for each
+  window before any atomic or RFO, because the interface does not say
+  whether a reset clears the window registers.
+- The upper 32 bits of the operand and compare fields of a 32-bit
+  operation are sent as zero.
+- A writeback that changes no word must cause no ``WRITE``.
+- A ``READ`` may share a flit with an atomic.
+- The host never sends an RFO of a line while its earlier RFO or
+  writeback of that line is outstanding.
+- A ``RECALL`` may come before the ``RFO_DATA`` of its line, because
+  responses come in any order. The host then writes the line back once it
+  has arrived.
+- The bench expects a writeback never to park behind a parked request.
+  Otherwise an RFO that parks for want of a free copy would wait for a
+  copy that only the parked writeback can free.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs, named ``test=NAME``. The
+column N gives the remote model's answer time in cycles. The hazards are
+the rows of the ordering and hazards table of the interface document, and
+the findings are those of the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 44 22 18
+
+   * - run
+     - N
+     - what it checks
+     - hazards
+     - findings
+   * - ``workload``
+     - 400
+     - Native atomics of every opcode and size go to random lines of four
+       windows whenever the host has a credit. Throughput is measured over
+       3000 cycles after 1000 cycles of warm-up. Each native atomic must
+       reach the remote side as exactly one request.
+     - two requests to one line, full pending table
+     - DR-3, DR-5, DR-11
+   * - ``emulated``
+     - 400
+     - The same traffic with every native mask zero, so that every
+       fetch-op runs as a compare-swap loop. Throughput is measured over
+       3000 cycles after 2000.
+     - two requests to one line
+     - DR-5
+   * - ``two_slices``
+     - 400
+     - Native atomics go only to lines of slices 2 and 5. The power window
+       is 3000 cycles after 1000.
+     - full pending table, full slot store
+     - DR-11
+   * - ``idle``
+     - 100
+     - After 1500 cycles of traffic the unit stays idle for 3000 cycles,
+       in which it may send nothing. A request and more traffic follow.
+     - none
+     - DR-1, DR-11
+   * - ``dr1``
+     - 40
+     - A lone request, a lone snoop, an RFO and a writeback go to slices
+       that have been idle for hundreds of cycles. Then a request or a
+       snoop goes to each slice 0 to 23 cycles after the previous answer
+       from it. Every answer has a limit on its delay.
+     - snoop to a free line
+     - DR-1
+   * - ``dr2``
+     - 40
+     - Triples of RFOs name lines that differ only in bits 0, 1, 39 and
+       40, and random RFOs, writebacks and atomics follow. Then the host
+       holds 50 lines of slice 3 while atomics flow, and reads 14 more
+       while it answers ``RECALL`` only after 400 cycles. ``RECALL`` may
+       come only with at least 60 copies in use and only once for a held
+       line. An RFO sent with every copy in use must park in its slot, so
+       requests to other slices sent behind it must still be answered
+       within N + 100 cycles. Forty more RFOs follow with prompt answers
+       to ``RECALL``.
+     - full pending table, writeback after an RFO
+     - DR-2, R2-2, R2-3
+   * - ``dr4``
+     - 20
+     - Single misses, misses to eight slices in consecutive cycles,
+       writebacks to seven slices with a miss to the eighth at 12 offsets,
+       and writebacks to slices 0 to 3 with misses to slices 4 to 7 and
+       then a miss to slice 0 at 8 offsets. Every watched miss must leave
+       within 10 cycles.
+     - none
+     - DR-4, R2-5
+   * - ``dr6``
+     - 60
+     - The remote side holds every ``su_req`` credit through 400 cycles of
+       traffic, then the host holds its response credits, then both hold.
+       All work must complete.
+     - back-pressure through credits
+     - DR-6
+   * - ``dr9``
+     - 50
+     - Compare-swap loops lose one to four times while three more
+       operations wait on their line. Native and emulated operations share
+       a line of a partly native window. A window moves to another node
+       while its loops retry, and they must finish at the old node. A
+       writeback after the move must go to the node of its RFO.
+     - lost compare-swap, moved window, writeback after a move
+     - DR-9
+   * - ``reset``
+     - 200
+     - A request, a writeback and a snoop go in cycle 3 after reset with
+       one snoop-response credit. Reset comes with atomics, RFOs,
+       writebacks and snoops outstanding at both partners. Stray
+       ``su_rsp`` for idle tags must be dropped with their credit returned.
+       Two resets follow in a row, and one comes while the first accesses
+       wait in the top. The credit timeline is checked at every reset.
+     - reset in mid-traffic, response for a tag that is not waiting
+     - DR-7, DR-8, R2-4
+   * - ``hazards``
+     - 60
+     - Bursts on one line in consecutive cycles, writeback then atomic,
+       atomic then writeback, and snoops to a free line, a pending line, a
+       line with waiters, a line in the cycle of its allocating request,
+       a line during its RFO, a held line and a full snoop-hold queue.
+       Then a full table with an RFO and an atomic of one line parked
+       behind it, 88 requests to one slice, and 70 operations on two lines
+       of one slice.
+     - all rows but reset, moved window and stray response
+     - R2-1
+   * - ``ops``
+     - 30
+     - Every opcode at 64 bits and on both halves at 32 bits, on native,
+       emulated and partly native windows, with signed and unsigned
+       extremes and with compare-swaps that succeed and fail. ``ERROR``
+       for no window, a disabled window, reserved opcodes, a writeback of
+       an unheld line and an RFO of a held line. Overlapping windows, base
+       bits below the window size, and writebacks of some, no and all
+       words after another node's write.
+     - writeback after an RFO
+     - none
+
+All twelve runs take about 5 seconds together with Verilator on the
+present RTL.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - meaning
+   * - ``ops_per_kcycle``
+     - ``workload``
+     - native atomics answered per 1000 cycles in the steady window, with
+       a goal of at least 640
+   * - ``steady_start_ns``, ``steady_end_ns``
+     - ``workload``
+     - the steady window, over which full-load power is taken
+   * - ``emulated_ops_per_kcycle``
+     - ``emulated``
+     - emulated atomics answered per 1000 cycles
+   * - ``two_start_ns``, ``two_end_ns``, ``two_ops_per_kcycle``
+     - ``two_slices``
+     - the two-slice power window and its throughput
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - ``idle``
+     - the idle power window
+   * - ``cycles``
+     - every run
+     - cycles simulated
+
+Each run also prints the mean and largest delay from a ``host_req`` or
+``su_rsp`` transfer to the credit that frees its buffer. With four
+``su_rsp`` buffers the unit can take at most 4 / (d + 1) responses a
+cycle, where d is that delay, so d must not exceed 5 for 0.64.
+
+Not covered
+-----------
+
+- Scan. ``test_mode`` and ``scan_en`` stay low in every run.
+- ``idle_req`` and the slice clock gates are seen only through the
+  answers at the ports.
+- Values of ``ENTRIES`` other than the default of 40.
+- Reserved fields driven to one by the host, and 64-bit operations with
+  ``addr[2]`` set.
+- A request and a writeback to one line within 16 cycles of each other,
+  and an RFO of a line whose RFO or writeback is still outstanding.
+- More than 63 requests parked in one slice while every line copy is in
+  use. A writeback then finds no free slot.
+- The physical findings DR-10 to DR-16, which the flow and its checks
+  cover.

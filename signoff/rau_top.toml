@@ -1,0 +1,42 @@
+include = "signoff/rau_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow_top/results/asap7/rau_top/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/rau_top/base/6_final.odb"
+gds = "build/flow_top/results/asap7/rau_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rau_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rau_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/sim/fakeram7_64x28.v"]
+
+[[macro]]
+name = "rau_slice"
+lef = "build/views/rau_slice.lef"
+gds = "build/flow/slice/results/asap7/rau_slice/base/6_final.gds"
+lib = { slow = "build/views/rau_slice_slow.lib", typical = "build/views/rau_slice_typical.lib", fast = "build/views/rau_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the link reset is asserted asynchronously and released through the two-stage synchronizer"

@@ -1,0 +1,1417 @@
+// Acton-RAU top-level testbench
+
+`timescale 1ns/1ps
+
+module rau_tb;
+
+  import rau_tb_pkg::*;
+
+  // remote nodes
+  localparam [9:0] NODE_A = 10'h041;
+  localparam [9:0] NODE_B = 10'h0C2;
+  localparam [9:0] NODE_C = 10'h143;
+  localparam [9:0] NODE_D = 10'h1C4;
+  localparam [9:0] NODE_E = 10'h245;
+  localparam [9:0] NODE_F = 10'h2C6;
+  localparam [9:0] NODE_G = 10'h347;
+  localparam [9:0] NODE_H = 10'h3C8;
+  localparam [8:0] NATIVE_ALL = 9'h1FF;
+  localparam [8:0] NATIVE_SOME = 9'b1_0000_1001;
+
+  // windows of 1 GiB
+  localparam [5:0] WINDOW_LOG2 = 6'd30;
+  localparam [47:0] BASE_0 = 48'h1000_0000_0000;
+  localparam [47:0] BASE_1 = 48'h2000_0000_0000;
+  localparam [47:0] BASE_2 = 48'h3000_0000_0000;
+  localparam [47:0] BASE_3 = 48'h4000_0000_0000;
+  localparam [47:0] OUTSIDE = 48'h7000_0000_0000;
+
+  reg clk;
+  reg rst_n;
+  integer cycle;
+  integer since_reset;
+  real period_ns;
+  string test_name;
+  integer errors;
+  integer watchdog_cycles;
+  integer seed;
+  reg [63:0] random_state;
+
+  wire         host_req_valid;
+  wire [191:0] host_req_data;
+  wire         host_req_credit;
+  wire         host_wb_valid;
+  wire [575:0] host_wb_data;
+  wire         host_wb_credit;
+  wire         host_snp_valid;
+  wire  [63:0] host_snp_data;
+  wire         host_snp_credit;
+  wire         host_rsp_valid;
+  wire [575:0] host_rsp_data;
+  wire         host_rsp_credit;
+  wire         host_snprsp_valid;
+  wire  [15:0] host_snprsp_data;
+  wire         host_snprsp_credit;
+  wire         su_req_valid;
+  wire [639:0] su_req_data;
+  wire         su_req_credit;
+  wire         su_rsp_valid;
+  wire [575:0] su_rsp_data;
+  wire         su_rsp_credit;
+  wire  [39:0] scan_out;
+
+  rau_top dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .host_req_valid     (host_req_valid),
+    .host_req_data      (host_req_data),
+    .host_req_credit    (host_req_credit),
+    .host_wb_valid      (host_wb_valid),
+    .host_wb_data       (host_wb_data),
+    .host_wb_credit     (host_wb_credit),
+    .host_snp_valid     (host_snp_valid),
+    .host_snp_data      (host_snp_data),
+    .host_snp_credit    (host_snp_credit),
+    .host_rsp_valid     (host_rsp_valid),
+    .host_rsp_data      (host_rsp_data),
+    .host_rsp_credit    (host_rsp_credit),
+    .host_snprsp_valid  (host_snprsp_valid),
+    .host_snprsp_data   (host_snprsp_data),
+    .host_snprsp_credit (host_snprsp_credit),
+    .su_req_valid       (su_req_valid),
+    .su_req_data        (su_req_data),
+    .su_req_credit      (su_req_credit),
+    .su_rsp_valid       (su_rsp_valid),
+    .su_rsp_data        (su_rsp_data),
+    .su_rsp_credit      (su_rsp_credit),
+    .test_mode          (1'b0),
+    .scan_en            (1'b0),
+    .scan_in            (40'd0),
+    .scan_out           (scan_out)
+  );
+
+  rau_tb_host u_host (
+    .clk                (clk),
+    .cycle              (cycle),
+    .since_reset        (since_reset),
+    .host_req_valid     (host_req_valid),
+    .host_req_data      (host_req_data),
+    .host_req_credit    (host_req_credit),
+    .host_wb_valid      (host_wb_valid),
+    .host_wb_data       (host_wb_data),
+    .host_wb_credit     (host_wb_credit),
+    .host_snp_valid     (host_snp_valid),
+    .host_snp_data      (host_snp_data),
+    .host_snp_credit    (host_snp_credit),
+    .host_rsp_valid     (host_rsp_valid),
+    .host_rsp_data      (host_rsp_data),
+    .host_rsp_credit    (host_rsp_credit),
+    .host_snprsp_valid  (host_snprsp_valid),
+    .host_snprsp_data   (host_snprsp_data),
+    .host_snprsp_credit (host_snprsp_credit)
+  );
+
+  rau_tb_remote u_remote (
+    .clk           (clk),
+    .cycle         (cycle),
+    .since_reset   (since_reset),
+    .su_req_valid  (su_req_valid),
+    .su_req_data   (su_req_data),
+    .su_req_credit (su_req_credit),
+    .su_rsp_valid  (su_rsp_valid),
+    .su_rsp_data   (su_rsp_data),
+    .su_rsp_credit (su_rsp_credit)
+  );
+
+  // start the clock at the period given by the run
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // hold reset and seed the random sequence
+  initial begin
+    rst_n = 1'b0;
+    cycle = 0;
+    since_reset = -1;
+    errors = 0;
+    watchdog_cycles = 20000;
+    random_state = 64'h2545_F491_4F6C_DD1D;
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ {seed[31:0], 32'h9E37_79B9};
+  end
+
+  // count cycles between edges, so that every model reads one value at an edge
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+    since_reset <= rst_n ? since_reset + 1 : -1;
+  end
+
+  // end a run that hangs
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      $display("MISMATCH %0.3f ns cycle %0d: watchdog, the run did not finish within %0d cycles",
+               $realtime, cycle, watchdog_cycles);
+      u_host.show_outstanding(16);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // check that no output valid or credit is unknown after reset
+  always @(posedge clk)
+    if (since_reset >= 0
+        && ^{host_req_credit, host_wb_credit, host_snp_credit, host_rsp_valid,
+             host_snprsp_valid, su_req_valid, su_rsp_credit} === 1'bx) begin
+      $display("MISMATCH %0.3f ns cycle %0d: unknown output, credits req %b wb %b snp %b su_rsp %b, valids rsp %b snprsp %b su_req %b",
+               $realtime, cycle - 1, host_req_credit, host_wb_credit, host_snp_credit, su_rsp_credit,
+               host_rsp_valid, host_snprsp_valid, su_req_valid);
+      errors = errors + 1;
+    end else if (since_reset >= 0
+                 && ((host_rsp_valid && ^host_rsp_data[63:0] === 1'bx)
+                     || (host_snprsp_valid && ^host_snprsp_data === 1'bx)
+                     || (su_req_valid && ^su_req_data[87:0] === 1'bx))) begin
+      $display("MISMATCH %0.3f ns cycle %0d: unknown header bits in a valid transfer, host_rsp %h, host_snprsp %h, su_req %h",
+               $realtime, cycle - 1, host_rsp_data[63:0], host_snprsp_data, su_req_data[87:0]);
+      errors = errors + 1;
+    end
+
+  // watch the delay from host_req to su_req of chosen requests
+  localparam integer WATCHES = 32;
+  reg  [47:0] watch_addr  [0:WATCHES-1];
+  reg         watch_armed [0:WATCHES-1];
+  integer     watch_start [0:WATCHES-1];
+  integer     watch_limit;
+  integer     watch_worst;
+  integer     watch_count;
+  integer     watch_index;
+
+  // count the unit's transfers, to check an idle stretch
+  integer host_responses_seen;
+  integer flits_seen;
+
+  initial begin
+    for (watch_index = 0; watch_index < WATCHES; watch_index = watch_index + 1) begin
+      watch_addr[watch_index] = 48'd0;
+      watch_armed[watch_index] = 1'b0;
+      watch_start[watch_index] = -1;
+    end
+    watch_limit = 10;
+    watch_worst = 0;
+    watch_count = 0;
+    host_responses_seen = 0;
+    flits_seen = 0;
+  end
+
+  task automatic watch_end(input [319:0] half);
+    integer slot;
+    begin
+      for (slot = 0; slot < WATCHES; slot = slot + 1)
+        if (watch_armed[slot] && watch_start[slot] >= 0 && half[0] && half[79:34] == watch_addr[slot][47:2]) begin
+          watch_armed[slot] = 1'b0;
+          watch_count = watch_count + 1;
+          if (cycle - 1 - watch_start[slot] > watch_worst)
+            watch_worst = cycle - 1 - watch_start[slot];
+          if (cycle - 1 - watch_start[slot] > watch_limit) begin
+            $display("MISMATCH %0.3f ns cycle %0d su_req: request to addr %h (slice %0d) left %0d cycles after it was valid on host_req in cycle %0d, the limit is %0d",
+                     $realtime, cycle - 1, watch_addr[slot], slice_of(watch_addr[slot][47:6]),
+                     cycle - 1 - watch_start[slot], watch_start[slot], watch_limit);
+            errors = errors + 1;
+          end
+        end
+    end
+  endtask
+
+  always @(posedge clk)
+    if (since_reset >= 0) begin
+      if (host_rsp_valid)
+        host_responses_seen = host_responses_seen + 1;
+      if (su_req_valid)
+        flits_seen = flits_seen + 1;
+      if (host_req_valid)
+        for (watch_index = 0; watch_index < WATCHES; watch_index = watch_index + 1)
+          if (watch_armed[watch_index] && watch_start[watch_index] < 0
+              && host_req_data[63:18] == watch_addr[watch_index][47:2])
+            watch_start[watch_index] = cycle - 1;
+      if (su_req_valid && su_req_data[4:1] != OP_WRITE) begin
+        watch_end(su_req_data[319:0]);
+        watch_end(su_req_data[639:320]);
+      end
+    end
+
+  function automatic void watch(input [47:0] addr);
+    integer slot;
+    integer found;
+    begin
+      found = -1;
+      for (slot = WATCHES - 1; slot >= 0; slot = slot - 1)
+        if (!watch_armed[slot])
+          found = slot;
+      if (found < 0)
+        $fatal(1, "BENCH FAIL: too many watched requests");
+      watch_addr[found] = addr;
+      watch_armed[found] = 1'b1;
+      watch_start[found] = -1;
+    end
+  endfunction
+
+  function automatic integer watches_open();
+    integer slot;
+    begin
+      watches_open = 0;
+      for (slot = 0; slot < WATCHES; slot = slot + 1)
+        if (watch_armed[slot])
+          watches_open = watches_open + 1;
+    end
+  endfunction
+
+  // sequencing helpers
+
+  function automatic [63:0] random64();
+    begin
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      random64 = random_state;
+    end
+  endfunction
+
+  function automatic integer random_below(input integer limit);
+    reg [63:0] value;
+    begin
+      value = random64();
+      random_below = value[31:0] % limit;
+    end
+  endfunction
+
+  function automatic integer total_errors();
+    total_errors = errors + u_host.errors + u_remote.errors;
+  endfunction
+
+  task automatic tick(input integer count);
+    begin
+      repeat (count) @(negedge clk);
+      if (total_errors() >= 20) begin
+        $display("MISMATCH: too many mismatches, the run stops here");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic fail(input [8*80-1:0] text);
+    begin
+      $display("MISMATCH %0.3f ns cycle %0d: %0s", $realtime, cycle, text);
+      errors = errors + 1;
+    end
+  endtask
+
+  task automatic phase(input [8*80-1:0] text);
+    $display("%0.3f ns cycle %0d: %0s", $realtime, cycle, text);
+  endtask
+
+  // assert and release rst_n between edges, then return before edge 0
+  task automatic apply_reset(input integer length);
+    begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      repeat (length) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      @(negedge clk);
+    end
+  endtask
+
+  // pick a line of a window, in a given slice or anywhere (slice -1)
+  function automatic [41:0] random_line(input integer window, input integer slice);
+    reg [47:0] base;
+    reg [41:0] line;
+    reg [63:0] value;
+    begin
+      case (window)
+        0: base = BASE_0;
+        1: base = BASE_1;
+        2: base = BASE_2;
+        default: base = BASE_3;
+      endcase
+      value = random64();
+      line = base[47:6] + value[23:0];
+      if (slice >= 0)
+        line = line_in_slice(line, slice[2:0]);
+      random_line = line;
+    end
+  endfunction
+
+  function automatic [47:0] word_addr(input [41:0] line, input integer word, input integer half);
+    word_addr = {line, word[2:0], half[0], 2'b00};
+  endfunction
+
+  // post a request and return its handle
+  task automatic request(input [3:0] opcode, input size, input [47:0] addr, input [63:0] operand,
+                         input [63:0] compare, input bit compare_from_memory, output integer handle);
+    handle = u_host.post(u_host.POST_REQUEST, opcode, size, addr, operand, compare, compare_from_memory);
+  endtask
+
+  task automatic atomic(input [3:0] opcode, input size, input [47:0] addr, output integer handle);
+    reg [63:0] operand;
+    reg [63:0] compare;
+    begin
+      operand = random64();
+      compare = opcode == OP_CAS ? random64() : 64'd0;
+      if (!size) begin
+        operand[63:32] = 32'd0;
+        compare[63:32] = 32'd0;
+      end
+      request(opcode, size, addr, operand, compare, opcode == OP_CAS && operand[7], handle);
+    end
+  endtask
+
+  task automatic random_atomic(input integer window, input integer slice, output integer handle);
+    reg [63:0] value;
+    reg [41:0] line;
+    begin
+      value = random64();
+      line = random_line(window, slice);
+      atomic(value[3:0] % 10, value[8], word_addr(line, value[11:9], value[8] ? 0 : value[12]), handle);
+    end
+  endtask
+
+  task automatic rfo(input [41:0] line, output integer handle);
+    request(OP_RFO, 1'b1, {line, 6'd0}, 64'd0, 64'd0, 1'b0, handle);
+  endtask
+
+  // write back a line with the chosen words changed, after another node may have written one
+  task automatic writeback(input [41:0] line, input [7:0] change, input bit interfere,
+                           output integer handle);
+    handle = u_host.post(u_host.POST_WRITEBACK, 4'd0, 1'b1, {line, 6'd0}, {56'd0, change}, 64'd0, interfere);
+  endtask
+
+  // snoop a line, with no limit on the answer's delay when deadline is 0
+  task automatic snoop(input [41:0] line, input [1:0] expect_result, input integer deadline,
+                       output integer handle);
+    handle = u_host.post(u_host.POST_SNOOP, 4'd0, 1'b0, {line, 6'd0}, {62'd0, expect_result}, deadline, 1'b0);
+  endtask
+
+  task automatic set_window(input [1:0] window, input enable, input [9:0] node, input [8:0] native,
+                            input [5:0] size_log2, input [47:0] base);
+    integer handle;
+    handle = u_host.post(u_host.POST_REQUEST, OP_CFG, 1'b0, 48'd0,
+                         {base[47:12], size_log2, node, native, enable, window}, 64'd0, 1'b0);
+  endtask
+
+  task automatic flush();
+    integer handle;
+    handle = u_host.post(u_host.POST_FLUSH, 4'd0, 1'b0, 48'd0, 64'd0, 64'd0, 1'b0);
+  endtask
+
+  function automatic integer backlog();
+    backlog = u_host.request_count + u_host.command_tail - u_host.command_head;
+  endfunction
+
+  // wait for the answer to one command, with a limit in cycles
+  task automatic wait_done(input integer handle, input integer limit);
+    integer count;
+    begin
+      count = 0;
+      while (!u_host.command_done(handle) && count <= limit) begin
+        tick(1);
+        count = count + 1;
+      end
+      if (!u_host.command_done(handle)) begin
+        $display("MISMATCH %0.3f ns cycle %0d: no answer within %0d cycles to a command posted in cycle %0d and sent in cycle %0d (-1: not sent)",
+                 $realtime, cycle, limit, u_host.command_posted_cycle[handle % u_host.COMMANDS],
+                 u_host.command_sent_cycle[handle % u_host.COMMANDS]);
+        u_host.show_outstanding(4);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  function automatic integer sent_cycle(input integer handle);
+    sent_cycle = u_host.command_sent_cycle[handle % u_host.COMMANDS];
+  endfunction
+
+  function automatic integer done_cycle(input integer handle);
+    done_cycle = u_host.command_done_cycle[handle % u_host.COMMANDS];
+  endfunction
+
+  // report a unit that stopped answering, and end the run
+  event stuck;
+  integer stuck_limit;
+
+  always @(stuck) begin
+    $display("MISMATCH %0.3f ns cycle %0d: work still outstanding %0d cycles later, the unit is stuck",
+             $realtime, cycle, stuck_limit);
+    u_host.show_outstanding(16);
+    $display("         remote: %0d responses queued, %0d requests outstanding, unit holds %0d su_req credits, last flit in cycle %0d",
+             u_remote.response_count, u_remote.outstanding_count, u_remote.unit_credits, u_remote.last_flit_cycle);
+    $display("         host holds credits req %0d wb %0d snp %0d, last response in cycle %0d",
+             u_host.req_credits, u_host.wb_credits, u_host.snp_credits, u_host.last_response_cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // wait until nothing is outstanding at either partner
+  task automatic wait_quiet(input integer limit);
+    integer count;
+    begin
+      count = 0;
+      while ((u_host.outstanding() > 0 || !u_remote.idle()) && count <= limit) begin
+        tick(1);
+        count = count + 1;
+      end
+      if (u_host.outstanding() > 0 || !u_remote.idle()) begin
+        stuck_limit = limit;
+        -> stuck;
+        tick(10);
+      end
+    end
+  endtask
+
+  // keep the host's request queue topped up with random atomics
+  task automatic traffic(input integer cycles, input [3:0] windows, input [7:0] slices);
+    integer count;
+    integer handle;
+    integer window;
+    integer slice;
+    begin
+      for (count = 0; count < cycles; count = count + 1) begin
+        while (backlog() < 8) begin
+          window = random_below(4);
+          while (!windows[window])
+            window = random_below(4);
+          slice = -1;
+          if (slices != 8'hFF) begin
+            slice = random_below(8);
+            while (!slices[slice])
+              slice = random_below(8);
+          end
+          random_atomic(window, slice, handle);
+        end
+        tick(1);
+      end
+    end
+  endtask
+
+  task automatic add_nodes();
+    begin
+      u_remote.add_node(0, NODE_A, NATIVE_ALL);
+      u_remote.add_node(1, NODE_B, NATIVE_ALL);
+      u_remote.add_node(2, NODE_C, NATIVE_ALL);
+      u_remote.add_node(3, NODE_D, NATIVE_ALL);
+      u_remote.add_node(4, NODE_E, 9'd0);
+      u_remote.add_node(5, NODE_F, 9'd0);
+      u_remote.add_node(6, NODE_G, NATIVE_SOME);
+      u_remote.add_node(7, NODE_H, 9'd0);
+    end
+  endtask
+
+  task automatic native_windows();
+    begin
+      set_window(0, 1'b1, NODE_A, NATIVE_ALL, WINDOW_LOG2, BASE_0);
+      set_window(1, 1'b1, NODE_B, NATIVE_ALL, WINDOW_LOG2, BASE_1);
+      set_window(2, 1'b1, NODE_C, NATIVE_ALL, WINDOW_LOG2, BASE_2);
+      set_window(3, 1'b1, NODE_D, NATIVE_ALL, WINDOW_LOG2, BASE_3);
+    end
+  endtask
+
+  task automatic emulated_windows();
+    begin
+      set_window(0, 1'b1, NODE_E, 9'd0, WINDOW_LOG2, BASE_0);
+      set_window(1, 1'b1, NODE_F, 9'd0, WINDOW_LOG2, BASE_1);
+      set_window(2, 1'b1, NODE_H, 9'd0, WINDOW_LOG2, BASE_2);
+      set_window(3, 1'b1, NODE_G, 9'd0, WINDOW_LOG2, BASE_3);
+    end
+  endtask
+
+  // set up mixed windows: native, emulated, partly native, native
+  task automatic mixed_windows();
+    begin
+      set_window(0, 1'b1, NODE_A, NATIVE_ALL, WINDOW_LOG2, BASE_0);
+      set_window(1, 1'b1, NODE_E, 9'd0, WINDOW_LOG2, BASE_1);
+      set_window(2, 1'b1, NODE_G, NATIVE_SOME, WINDOW_LOG2, BASE_2);
+      set_window(3, 1'b1, NODE_D, NATIVE_ALL, WINDOW_LOG2, BASE_3);
+    end
+  endtask
+
+  task automatic start(input integer latency, input integer limit);
+    begin
+      watchdog_cycles = limit;
+      u_remote.latency = latency;
+      add_nodes();
+      apply_reset(8);
+    end
+  endtask
+
+  // compare every word that either memory holds
+  task automatic check_memory();
+    integer slot;
+    integer shown;
+    reg [63:0] key;
+    reg [63:0] expected;
+    reg [63:0] seen;
+    begin
+      shown = 0;
+      for (slot = 0; slot < u_host.u_golden.size_of(); slot = slot + 1) begin
+        if (u_host.u_golden.used_at(slot)) begin
+          key = u_host.u_golden.key_at(slot);
+          expected = u_host.u_golden.value_at(slot);
+          seen = u_remote.u_memory.read_key(key);
+          if (expected != seen && shown < 10) begin
+            $display("MISMATCH remote memory: node %h addr %h holds %h, expected %h",
+                     key[54:45], {key[44:0], 3'b000}, seen, expected);
+            shown = shown + 1;
+          end
+          if (expected != seen)
+            errors = errors + 1;
+        end
+        if (u_remote.u_memory.used_at(slot)) begin
+          key = u_remote.u_memory.key_at(slot);
+          seen = u_remote.u_memory.value_at(slot);
+          expected = u_host.u_golden.read_key(key);
+          if (expected != seen && shown < 10) begin
+            $display("MISMATCH remote memory: node %h addr %h holds %h, expected %h",
+                     key[54:45], {key[44:0], 3'b000}, seen, expected);
+            shown = shown + 1;
+          end
+          if (expected != seen)
+            errors = errors + 1;
+        end
+      end
+    end
+  endtask
+
+  // drain, write back held lines, and check memory and credits
+  task automatic finish_run();
+    begin
+      phase("draining");
+      wait_quiet(20000);
+      phase("writing back held lines");
+      flush();
+      wait_quiet(20000);
+      tick(40);
+
+      // check that every credit came back
+      if (u_host.req_credits != REQ_BUFFERS || u_host.wb_credits != WB_BUFFERS
+          || u_host.snp_credits != SNP_BUFFERS)
+        $display("MISMATCH %0.3f ns cycle %0d: host holds credits req %0d wb %0d snp %0d at the end, expected %0d %0d %0d",
+                 $realtime, cycle, u_host.req_credits, u_host.wb_credits, u_host.snp_credits,
+                 REQ_BUFFERS, WB_BUFFERS, SNP_BUFFERS);
+      if (u_host.req_credits != REQ_BUFFERS || u_host.wb_credits != WB_BUFFERS
+          || u_host.snp_credits != SNP_BUFFERS)
+        errors = errors + 1;
+      if (u_remote.rsp_credits != SU_RSP_BUFFERS) begin
+        $display("MISMATCH %0.3f ns cycle %0d: remote holds %0d su_rsp credits at the end, expected %0d",
+                 $realtime, cycle, u_remote.rsp_credits, SU_RSP_BUFFERS);
+        errors = errors + 1;
+      end
+      if (u_remote.writes_expected() != 0) begin
+        $display("MISMATCH %0.3f ns cycle %0d: %0d writebacks with changed words never reached the remote node",
+                 $realtime, cycle, u_remote.writes_expected());
+        errors = errors + 1;
+      end
+      if (watches_open() != 0) begin
+        $display("MISMATCH %0.3f ns cycle %0d: %0d watched requests never left on su_req",
+                 $realtime, cycle, watches_open());
+        errors = errors + 1;
+      end
+
+      phase("checking remote memory");
+      check_memory();
+
+      $display("host: %0d requests, %0d atomics, %0d responses, %0d recalls, snoops %0d held %0d free, atomic latency mean %0d max %0d",
+               u_host.requests_sent, u_host.completions, u_host.responses, u_host.recalls,
+               u_host.snoops_held, u_host.snoops_free,
+               u_host.completions > 0 ? u_host.latency_sum / u_host.completions : 0, u_host.latency_max);
+      $display("remote: %0d flits, %0d paired, %0d atomics, %0d reads, %0d writes, responses %0d on time %0d late (at most %0d cycles)",
+               u_remote.flits, u_remote.paired_flits, u_remote.atomic_requests, u_remote.read_requests,
+               u_remote.write_requests, u_remote.on_time, u_remote.late, u_remote.late_max);
+      if (watch_count > 0)
+        $display("watched misses: %0d, worst %0d cycles from host_req to su_req", watch_count, watch_worst);
+      if (u_host.turnaround_count > 0 && u_remote.turnaround_count > 0)
+        $display("credit returned after the transfer: host_req mean %0.1f max %0d cycles, su_rsp mean %0.1f max %0d cycles",
+                 1.0 * u_host.turnaround_sum / u_host.turnaround_count, u_host.turnaround_max,
+                 1.0 * u_remote.turnaround_sum / u_remote.turnaround_count, u_remote.turnaround_max);
+      $display("FIGURE cycles %0d", cycle);
+      if (total_errors() == 0)
+        $display("BENCH PASS");
+      else begin
+        $display("%0d mismatches", total_errors());
+        $display("BENCH FAIL");
+      end
+      $finish;
+    end
+  endtask
+
+  // measure completions over a window of steady traffic
+  task automatic measure(input integer warm, input integer length, input [3:0] windows,
+                         input [7:0] slices, output integer per_kcycle,
+                         output real start_ns, output real end_ns);
+    integer first;
+    begin
+      traffic(warm, windows, slices);
+      first = u_host.completions;
+      start_ns = $realtime;
+      traffic(length, windows, slices);
+      end_ns = $realtime;
+      per_kcycle = (u_host.completions - first) * 1000 / length;
+    end
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    integer per_kcycle;
+    real start_ns;
+    real end_ns;
+    begin
+      start(400, 20000);
+      native_windows();
+      phase("native atomics on random lines, 400-cycle round trip");
+      measure(1000, 3000, 4'hF, 8'hFF, per_kcycle, start_ns, end_ns);
+      $display("FIGURE ops_per_kcycle %0d", per_kcycle);
+      $display("FIGURE steady_start_ns %0.1f", start_ns);
+      $display("FIGURE steady_end_ns %0.1f", end_ns);
+      wait_quiet(5000);
+      if (u_remote.atomic_requests != u_host.atomics_expected) begin
+        $display("MISMATCH %0.3f ns cycle %0d: %0d native atomics sent by the host, %0d atomic requests reached the remote side",
+                 $realtime, cycle, u_host.atomics_expected, u_remote.atomic_requests);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  task automatic run_emulated();
+    integer per_kcycle;
+    real start_ns;
+    real end_ns;
+    begin
+      start(400, 20000);
+      emulated_windows();
+      phase("emulated atomics on random lines, 400-cycle round trip");
+      measure(2000, 3000, 4'hF, 8'hFF, per_kcycle, start_ns, end_ns);
+      $display("FIGURE emulated_ops_per_kcycle %0d", per_kcycle);
+    end
+  endtask
+
+  task automatic run_two_slices();
+    integer per_kcycle;
+    real start_ns;
+    real end_ns;
+    begin
+      start(400, 20000);
+      native_windows();
+      phase("native atomics to slices 2 and 5 only");
+      measure(1000, 3000, 4'hF, 8'b0010_0100, per_kcycle, start_ns, end_ns);
+      $display("FIGURE two_ops_per_kcycle %0d", per_kcycle);
+      $display("FIGURE two_start_ns %0.1f", start_ns);
+      $display("FIGURE two_end_ns %0.1f", end_ns);
+    end
+  endtask
+
+  // send a request, then a second message to its slice some cycles after the answer
+  task automatic idle_edge(input [2:0] slice, input integer delay, input bit second_is_snoop);
+    integer first;
+    integer second;
+    begin
+      random_atomic(0, slice, first);
+      wait_done(first, 400);
+      tick(delay);
+      if (second_is_snoop) begin
+        snoop(random_line(1, slice), SNOOP_I, 60, second);
+        wait_done(second, 100);
+      end else begin
+        random_atomic(1, slice, second);
+        wait_done(second, u_remote.latency + 60);
+      end
+    end
+  endtask
+
+  task automatic run_idle();
+    integer handle;
+    integer responses;
+    integer flits;
+    real start_ns;
+    begin
+      start(100, 20000);
+      native_windows();
+      phase("traffic before the idle stretch");
+      traffic(1500, 4'hF, 8'hFF);
+      wait_quiet(2000);
+      tick(200);
+
+      // hold the unit idle
+      phase("idle stretch");
+      responses = host_responses_seen;
+      flits = flits_seen;
+      start_ns = $realtime;
+      tick(3000);
+      $display("FIGURE idle_start_ns %0.1f", start_ns);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+      if (host_responses_seen != responses || flits_seen != flits) begin
+        $display("MISMATCH %0.3f ns cycle %0d: the unit sent %0d responses and %0d flits while idle",
+                 $realtime, cycle, host_responses_seen - responses, flits_seen - flits);
+        errors = errors + 1;
+      end
+
+      phase("requests after the idle stretch");
+      random_atomic(0, 3, handle);
+      wait_done(handle, u_remote.latency + 60);
+      traffic(200, 4'hF, 8'hFF);
+    end
+  endtask
+
+  task automatic run_dr1();
+    integer handle;
+    integer delay;
+    reg [41:0] line;
+    begin
+      start(40, 20000);
+      native_windows();
+      tick(1000);
+
+      // wake one slice with a lone request, then a lone snoop
+      phase("lone request and lone snoop to idle slices");
+      random_atomic(0, 3, handle);
+      wait_done(handle, u_remote.latency + 60);
+      tick(500);
+      snoop(random_line(2, 6), SNOOP_I, 60, handle);
+      wait_done(handle, 100);
+      tick(500);
+      line = random_line(1, 5);
+      rfo(line, handle);
+      wait_done(handle, u_remote.latency + 60);
+      tick(300);
+      writeback(line, 8'h81, 1'b0, handle);
+      wait_done(handle, u_remote.latency + 60);
+
+      // send the next message around the cycle in which the slice goes idle
+      phase("requests and snoops as each slice goes idle");
+      for (delay = 0; delay < 24; delay = delay + 1)
+        idle_edge(delay % 8, delay, 1'b0);
+      for (delay = 0; delay < 24; delay = delay + 1)
+        idle_edge((delay + 3) % 8, delay, 1'b1);
+    end
+  endtask
+
+  task automatic all_operations(input integer window);
+    integer opcode;
+    integer half;
+    integer handle;
+    reg [41:0] line;
+    reg [63:0] operand;
+    begin
+      for (opcode = 0; opcode <= 9; opcode = opcode + 1) begin
+        line = random_line(window, -1);
+        request(opcode, 1'b1, word_addr(line, 0, 0), random64(), random64(), 1'b0, handle);
+        for (half = 0; half < 2; half = half + 1) begin
+          operand = {32'd0, random64() >> 32};
+          request(opcode, 1'b0, word_addr(line, 1, half), operand, random64() & 64'hFFFF_FFFF,
+                  1'b0, handle);
+        end
+        // try the extremes of the signed and unsigned comparisons
+        request(opcode, 1'b1, word_addr(line, 2, 0), 64'h8000_0000_0000_0000, 64'd0, 1'b0, handle);
+        request(opcode, 1'b1, word_addr(line, 3, 0), 64'h7FFF_FFFF_FFFF_FFFF, 64'd0, 1'b0, handle);
+        request(opcode, 1'b0, word_addr(line, 4, 1), 64'h0000_0000_8000_0000, 64'd0, 1'b0, handle);
+        request(opcode, 1'b0, word_addr(line, 4, 0), 64'h0000_0000_7FFF_FFFF, 64'd0, 1'b0, handle);
+        // let compare-swaps succeed at both sizes
+        if (opcode == OP_CAS) begin
+          request(OP_CAS, 1'b1, word_addr(line, 5, 0), random64(), 64'd0, 1'b1, handle);
+          request(OP_CAS, 1'b0, word_addr(line, 6, 1), random64() >> 32, 64'd0, 1'b1, handle);
+          request(OP_CAS, 1'b0, word_addr(line, 6, 0), random64() >> 32, 64'd0, 1'b1, handle);
+        end
+      end
+    end
+  endtask
+
+  task automatic same_line_burst(input [41:0] line, input integer count);
+    integer index;
+    integer handle;
+    reg [63:0] value;
+    begin
+      for (index = 0; index < count; index = index + 1) begin
+        value = random64();
+        atomic(value[3:0] % 10, value[4], word_addr(line, value[7:5] % 3, value[4] ? 0 : value[8]), handle);
+      end
+    end
+  endtask
+
+  task automatic run_ops();
+    integer handle;
+    integer index;
+    reg [41:0] line;
+    reg [41:0] lines [0:3];
+    begin
+      start(30, 20000);
+      mixed_windows();
+
+      phase("every operation at 32 and 64 bits on native, emulated and partly native windows");
+      all_operations(0);
+      all_operations(1);
+      all_operations(2);
+      wait_quiet(3000);
+
+      phase("requests that get ERROR");
+      atomic(OP_ADD, 1'b1, OUTSIDE, handle);
+      rfo(OUTSIDE[47:6], handle);
+      for (index = 11; index <= 14; index = index + 1)
+        request(index, 1'b1, word_addr(random_line(0, -1), 0, 0), 64'd1, 64'd0, 1'b0, handle);
+      set_window(3, 1'b0, NODE_D, NATIVE_ALL, WINDOW_LOG2, BASE_3);
+      atomic(OP_ADD, 1'b1, word_addr(random_line(3, -1), 0, 0), handle);
+      set_window(3, 1'b1, NODE_D, NATIVE_ALL, WINDOW_LOG2, BASE_3);
+      atomic(OP_ADD, 1'b1, word_addr(random_line(3, -1), 0, 0), handle);
+      writeback(random_line(0, 4), 8'h0F, 1'b0, handle);
+      wait_quiet(3000);
+
+      phase("overlapping windows and base bits below the window size");
+      set_window(3, 1'b1, NODE_D, NATIVE_ALL, 6'd45, 48'h0000_0000_0000);
+      atomic(OP_ADD, 1'b1, word_addr(random_line(0, -1), 1, 0), handle);
+      atomic(OP_SWAP, 1'b1, 48'h0800_0000_1000, handle);
+      set_window(3, 1'b1, NODE_D, NATIVE_ALL, WINDOW_LOG2, BASE_3 | 48'h0000_2345_6000);
+      atomic(OP_ADD, 1'b1, word_addr(random_line(3, -1), 2, 0), handle);
+      wait_quiet(3000);
+
+      phase("read for ownership and writebacks of changed words");
+      for (index = 0; index < 4; index = index + 1) begin
+        lines[index] = random_line(index % 2, -1);
+        rfo(lines[index], handle);
+      end
+      wait_quiet(3000);
+      writeback(lines[0], 8'b0010_0101, 1'b1, handle);
+      writeback(lines[1], 8'h00, 1'b1, handle);
+      writeback(lines[2], 8'hFF, 1'b1, handle);
+      writeback(lines[3], 8'b1000_0000, 1'b0, handle);
+      wait_quiet(3000);
+
+      phase("read for ownership of a line the host holds");
+      line = random_line(2, 7);
+      rfo(line, handle);
+      wait_done(handle, 500);
+      rfo(line, handle);
+      wait_done(handle, 500);
+      writeback(line, 8'b0100_0000, 1'b0, handle);
+      wait_quiet(3000);
+      traffic(500, 4'hF, 8'hFF);
+    end
+  endtask
+
+  task automatic run_hazards();
+    integer handle;
+    integer first;
+    integer snoop_handle;
+    integer index;
+    integer held [0:6];
+    reg [41:0] line;
+    reg [41:0] other;
+    reg [41:0] lines [0:7];
+    begin
+      start(60, 30000);
+      native_windows();
+
+      phase("operations on one line in consecutive cycles");
+      same_line_burst(random_line(0, 1), 12);
+      same_line_burst(random_line(1, 2), 8);
+      wait_quiet(3000);
+
+      phase("writeback then atomic on one line");
+      line = random_line(0, 5);
+      rfo(line, handle);
+      wait_done(handle, 500);
+      writeback(line, 8'b0000_1111, 1'b0, handle);
+      tick(1);
+      atomic(OP_ADD, 1'b1, word_addr(line, 1, 0), handle);
+      atomic(OP_XOR, 1'b0, word_addr(line, 6, 1), handle);
+      wait_quiet(3000);
+
+      phase("atomic then writeback on one line");
+      line = random_line(1, 6);
+      rfo(line, handle);
+      wait_done(handle, 500);
+      atomic(OP_ADD, 1'b1, word_addr(line, 5, 0), handle);
+      atomic(OP_OR, 1'b0, word_addr(line, 2, 1), handle);
+      tick(20);
+      writeback(line, 8'b0000_0011, 1'b0, handle);
+      wait_quiet(3000);
+
+      phase("snoop to a free line");
+      snoop(random_line(0, 2), SNOOP_I, 40, handle);
+      wait_done(handle, 100);
+
+      phase("snoop to a line with a pending atomic");
+      line = random_line(1, 3);
+      atomic(OP_ADD, 1'b1, word_addr(line, 0, 0), first);
+      tick(15);
+      snoop(line, SNOOP_I_HELD, 0, snoop_handle);
+      wait_done(snoop_handle, 400);
+      if (done_cycle(snoop_handle) < sent_cycle(first) + u_remote.latency) begin
+        $display("MISMATCH %0.3f ns cycle %0d host_snprsp: RSP_I_HELD for line %h came in cycle %0d, before the pending atomic's remote response could arrive",
+                 $realtime, cycle, line, done_cycle(snoop_handle));
+        errors = errors + 1;
+      end
+
+      phase("snoop to a line with waiting atomics");
+      line = random_line(2, 4);
+      atomic(OP_ADD, 1'b1, word_addr(line, 0, 0), first);
+      for (index = 1; index < 3; index = index + 1)
+        atomic(OP_ADD, 1'b1, word_addr(line, index, 0), handle);
+      tick(15);
+      snoop(line, SNOOP_I_HELD, 0, snoop_handle);
+      wait_done(snoop_handle, 800);
+      if (done_cycle(snoop_handle) < sent_cycle(first) + 3 * u_remote.latency) begin
+        $display("MISMATCH %0.3f ns cycle %0d host_snprsp: RSP_I_HELD for line %h came before its last atomic could finish",
+                 $realtime, cycle, line);
+        errors = errors + 1;
+      end
+      wait_quiet(1000);
+
+      // take either snoop result, since the two channels may reach the slice in either order
+      phase("snoop in the same cycle as the request that allocates its line");
+      for (index = 0; index < 8; index = index + 1) begin
+        line = random_line(index % 4, index);
+        atomic(OP_ADD, 1'b1, word_addr(line, 0, 0), handle);
+        snoop(line, SNOOP_EITHER, 0, snoop_handle);
+        tick(3);
+      end
+      wait_quiet(1000);
+
+      phase("snoop during a read for ownership, then to the held line");
+      line = random_line(0, 5);
+      rfo(line, first);
+      tick(15);
+      snoop(line, SNOOP_I_HELD, 0, snoop_handle);
+      wait_done(first, 500);
+      wait_done(snoop_handle, 500);
+      snoop(line, SNOOP_I, 60, snoop_handle);
+      wait_done(snoop_handle, 100);
+      writeback(line, 8'h11, 1'b0, handle);
+      wait_quiet(1000);
+
+      phase("full snoop-hold queue");
+      for (index = 0; index < 6; index = index + 1)
+        lines[index] = random_line(index % 4, 4);
+      for (index = 0; index < 4; index = index + 1)
+        atomic(OP_ADD, 1'b1, word_addr(lines[index], 0, 0), handle);
+      tick(40);
+      atomic(OP_ADD, 1'b1, word_addr(lines[4], 0, 0), handle);
+      atomic(OP_ADD, 1'b1, word_addr(lines[5], 0, 0), handle);
+      tick(5);
+      for (index = 0; index < 6; index = index + 1)
+        snoop(lines[index], SNOOP_I_HELD, 0, held[index]);
+      snoop(random_line(1, 6), SNOOP_I, 0, held[6]);
+      wait_quiet(2000);
+
+      phase("snoops mixed with traffic");
+      for (index = 0; index < 24; index = index + 1) begin
+        line = random_line(index % 4, index % 8);
+        atomic(OP_SWAP, 1'b1, word_addr(line, 1, 0), handle);
+        tick(10);
+        snoop(line, SNOOP_I_HELD, 0, snoop_handle);
+        snoop(random_line(2, (index + 4) % 8), SNOOP_I, 0, snoop_handle);
+      end
+      wait_quiet(2000);
+
+      phase("full pending table, then a read and an atomic to one line parked behind it");
+      for (index = 0; index < 48; index = index + 1)
+        random_atomic(index % 4, 6, handle);
+      line = random_line(2, 6);
+      rfo(line, handle);
+      atomic(OP_ADD, 1'b1, word_addr(line, 0, 0), handle);
+      atomic(OP_SWAP, 1'b0, word_addr(line, 3, 1), handle);
+      wait_quiet(3000);
+
+      phase("full slot store");
+      for (index = 0; index < 80; index = index + 1)
+        random_atomic(index % 4, 1, handle);
+      for (index = 0; index < 8; index = index + 1)
+        random_atomic(index % 4, index, handle);
+      wait_quiet(5000);
+
+      phase("full wait list");
+      u_remote.latency = 20;
+      line = random_line(0, 2);
+      other = random_line(3, 2);
+      for (index = 0; index < 40; index = index + 1) begin
+        atomic(index % 10, index % 2, word_addr(line, index % 3, index % 4 == 2), handle);
+        if (index < 30)
+          atomic(OP_ADD, 1'b1, word_addr(other, 0, 0), handle);
+      end
+      wait_quiet(8000);
+    end
+  endtask
+
+  task automatic run_dr6();
+    integer handle;
+    integer index;
+    begin
+      start(60, 20000);
+      native_windows();
+
+      phase("remote holds su_req credits");
+      u_remote.credit_hold = 1'b1;
+      traffic(400, 4'hF, 8'hFF);
+      tick(200);
+      u_remote.credit_hold = 1'b0;
+      wait_quiet(3000);
+
+      phase("host holds response credits");
+      u_host.rsp_hold = 1'b1;
+      u_host.snprsp_hold = 1'b1;
+      for (index = 0; index < 30; index = index + 1) begin
+        traffic(10, 4'hF, 8'hFF);
+        snoop(random_line(index % 4, -1), SNOOP_I, 0, handle);
+        if (index % 10 == 5) begin
+          atomic(OP_ADD, 1'b1, OUTSIDE, handle);
+          set_window(2, 1'b1, NODE_C, NATIVE_ALL, WINDOW_LOG2, BASE_2);
+          rfo(OUTSIDE[47:6] + 1, handle);
+        end
+      end
+      tick(300);
+      u_host.rsp_hold = 1'b0;
+      u_host.snprsp_hold = 1'b0;
+      wait_quiet(3000);
+
+      phase("both partners hold credits");
+      u_remote.credit_hold = 1'b1;
+      u_host.rsp_hold = 1'b1;
+      traffic(300, 4'hF, 8'hFF);
+      u_host.rsp_hold = 1'b0;
+      tick(100);
+      u_remote.credit_hold = 1'b0;
+      traffic(300, 4'hF, 8'hFF);
+    end
+  endtask
+
+  task automatic run_dr9();
+    integer handle;
+    integer index;
+    integer count;
+    reg [41:0] line;
+    reg [41:0] lines [0:3];
+    reg [47:0] addr;
+    reg [63:0] step;
+    begin
+      start(50, 20000);
+      mixed_windows();
+
+      phase("lost compare-swaps while more operations wait on the line");
+      for (index = 0; index < 4; index = index + 1) begin
+        line = random_line(1, index * 2);
+        addr = word_addr(line, index, index % 2);
+        count = index + 1;
+        step = 64'h0000_0003_0000_0005 * (index + 1);
+        // let another node change the word after the probe and each retry
+        u_host.u_golden.write_word(NODE_E, addr, u_host.u_golden.read_word(NODE_E, addr) + step * count);
+        u_remote.arm(NODE_E, addr, count, step);
+        atomic(index == 1 ? OP_UMAX : OP_ADD, index % 2 == 0, addr, handle);
+        atomic(OP_XOR, 1'b1, word_addr(line, (index + 1) % 8, 0), handle);
+        atomic(OP_SMIN, 1'b0, addr, handle);
+        atomic(OP_SWAP, 1'b1, word_addr(line, index, 0), handle);
+      end
+      wait_quiet(5000);
+      if (u_remote.armed_count() != 0) begin
+        $display("MISMATCH %0.3f ns cycle %0d: %0d planned compare-swap losses never happened, the loops sent fewer compare-swaps than they must",
+                 $realtime, cycle, u_remote.armed_count());
+        errors = errors + 1;
+      end
+
+      phase("partly native window, native and emulated operations on one line");
+      same_line_burst(random_line(2, 1), 12);
+      wait_quiet(3000);
+
+      phase("configuration packet moves a window while its loops retry");
+      for (index = 0; index < 4; index = index + 1) begin
+        lines[index] = random_line(1, index + 3);
+        addr = word_addr(lines[index], 0, 0);
+        step = 64'h0000_0007_0000_0001;
+        u_host.u_golden.write_word(NODE_E, addr, u_host.u_golden.read_word(NODE_E, addr) + step * 3);
+        u_remote.arm(NODE_E, addr, 3, step);
+        atomic(OP_ADD, 1'b1, addr, handle);
+        atomic(OP_OR, 1'b0, word_addr(lines[index], 0, 1), handle);
+      end
+      line = random_line(1, 0);
+      rfo(line, handle);
+      tick(120);
+      set_window(1, 1'b1, NODE_F, 9'd0, WINDOW_LOG2, BASE_1);
+      for (index = 0; index < 4; index = index + 1) begin
+        atomic(OP_ADD, 1'b1, word_addr(lines[index], 0, 0), handle);
+        atomic(OP_UMIN, 1'b0, word_addr(lines[index], 1, 1), handle);
+      end
+      wait_quiet(5000);
+
+      phase("writeback after its window moved");
+      writeback(line, 8'b1010_0000, 1'b1, handle);
+      atomic(OP_ADD, 1'b1, word_addr(random_line(1, 0), 0, 0), handle);
+      wait_quiet(3000);
+      set_window(1, 1'b1, NODE_E, 9'd0, WINDOW_LOG2, BASE_1);
+      tick(5);
+      traffic(600, 4'hF, 8'hFF);
+    end
+  endtask
+
+  task automatic first_cycle_accesses();
+    integer handle;
+    begin
+      set_window(0, 1'b1, NODE_A, NATIVE_ALL, WINDOW_LOG2, BASE_0);
+      snoop(random_line(0, 1), SNOOP_I, 60, handle);
+      writeback(random_line(0, 2), 8'h01, 1'b0, handle);
+      atomic(OP_ADD, 1'b1, word_addr(random_line(0, 3), 0, 0), handle);
+      set_window(1, 1'b1, NODE_B, NATIVE_ALL, WINDOW_LOG2, BASE_1);
+      set_window(2, 1'b1, NODE_C, NATIVE_ALL, WINDOW_LOG2, BASE_2);
+      set_window(3, 1'b1, NODE_D, NATIVE_ALL, WINDOW_LOG2, BASE_3);
+      tick(4);
+      if (!host_req_valid || !host_snp_valid || !host_wb_valid || since_reset != 3)
+        fail("host did not send on every channel in cycle 3 after reset");
+      snoop(random_line(2, 1), SNOOP_I, 60, handle);
+    end
+  endtask
+
+  task automatic busy_mix(input integer cycles);
+    integer index;
+    integer handle;
+    reg [41:0] line;
+    reg [41:0] read_line;
+    begin
+      read_line = random_line(0, -1);
+      for (index = 0; index < cycles / 10; index = index + 1) begin
+        traffic(8, 4'hF, 8'hFF);
+        line = random_line(index % 4, -1);
+        if (index % 3 == 0) begin
+          rfo(line, handle);
+          read_line = line;
+        end
+        if (index % 3 == 1)
+          snoop(read_line, SNOOP_EITHER, 0, handle);
+        if (index % 5 == 2)
+          flush();
+        tick(2);
+      end
+    end
+  endtask
+
+  task automatic run_reset();
+    integer handle;
+    integer index;
+    begin
+      start(200, 30000);
+      u_host.snprsp_grant = 1;
+      u_host.rsp_grant = 2;
+      phase("accesses in the first cycle after reset, one snoop response credit");
+      first_cycle_accesses();
+      wait_quiet(2000);
+
+      phase("reset with work outstanding at both partners");
+      u_host.rsp_grant = MAX_CREDITS;
+      busy_mix(600);
+      apply_reset(5);
+      first_cycle_accesses();
+      busy_mix(300);
+      wait_quiet(3000);
+
+      phase("stray scale-up responses");
+      u_remote.inject_stray(9'h0C5, OP_ADD);
+      u_remote.inject_stray(9'h180, OP_READ);
+      tick(40);
+      if (u_remote.rsp_credits != SU_RSP_BUFFERS)
+        fail("stray su_rsp: its credit did not come back");
+
+      phase("two resets in a row");
+      busy_mix(300);
+      apply_reset(3);
+      tick(6);
+      apply_reset(1);
+      first_cycle_accesses();
+      busy_mix(300);
+      apply_reset(2);
+      first_cycle_accesses();
+      apply_reset(4);
+      first_cycle_accesses();
+      for (index = 0; index < 8; index = index + 1) begin
+        random_atomic(0, index, handle);
+        snoop(random_line(1, index), SNOOP_I, 0, handle);
+      end
+      traffic(400, 4'hF, 8'hFF);
+    end
+  endtask
+
+  task automatic run_dr2();
+    integer handle;
+    integer index;
+    integer reads [0:13];
+    reg [41:0] line;
+    reg [41:0] pair;
+    begin
+      start(40, 30000);
+      native_windows();
+      u_host.recall_delay = 80;
+
+      phase("reads whose lines share every low bit");
+      for (index = 0; index < 4; index = index + 1) begin
+        line = random_line(0, 5);
+        pair = line ^ (42'd1 << 39) ^ 42'd1;
+        rfo(line, handle);
+        rfo(pair, handle);
+        rfo(line ^ (42'd1 << 40) ^ 42'd2, handle);
+      end
+      wait_quiet(3000);
+      flush();
+      wait_quiet(3000);
+
+      phase("random reads, writebacks and atomics");
+      busy_mix(800);
+      wait_quiet(3000);
+      flush();
+      wait_quiet(3000);
+
+      phase("more held lines in one slice than it has entries, atomics alongside");
+      for (index = 0; index < 50; index = index + 1) begin
+        rfo(random_line(index % 4, 3), handle);
+        random_atomic(index % 4, -1, handle);
+        if (index % 4 == 0)
+          random_atomic(1, 3, handle);
+      end
+      wait_quiet(3000);
+      if (u_host.held_count() != 50)
+        fail("host does not hold the 50 lines it read");
+
+      phase("every line copy of slice 3 in use, RECALL answered late");
+      u_host.recall_delay = 400;
+      for (index = 0; index < 14; index = index + 1) begin
+        rfo(random_line(index % 4, 3), reads[index]);
+        random_atomic(0, -1, handle);
+      end
+      for (index = 0; index < 14; index = index + 1)
+        wait_done(reads[index], 1000);
+
+      // park a read that finds no free copy, with more requests behind it
+      phase("read with no free copy, requests to slice 3 and to other slices behind it");
+      rfo(random_line(1, 3), handle);
+      for (index = 0; index < 4; index = index + 1)
+        random_atomic(index % 4, 3, handle);
+      for (index = 0; index < 8; index = index + 1)
+        random_atomic(index % 4, index == 3 ? 4 : index, reads[index]);
+      for (index = 0; index < 8; index = index + 1)
+        wait_done(reads[index], u_remote.latency + 100);
+      wait_quiet(5000);
+      if (u_host.recalls == 0)
+        fail("no RECALL with every line copy of slice 3 in use");
+      if (u_host.reads_without_copy == 0)
+        fail("no read for ownership was sent while every copy of its slice was in use");
+
+      phase("more reads than copies, RECALL answered soon");
+      u_host.recall_delay = 12;
+      for (index = 0; index < 40; index = index + 1) begin
+        rfo(random_line(index % 4, 3), handle);
+        if (index % 3 == 0)
+          random_atomic(2, 3, handle);
+        random_atomic(0, -1, handle);
+      end
+      wait_quiet(5000);
+    end
+  endtask
+
+  task automatic misses_behind_writebacks(input integer offset, input bit own_slice);
+    integer handle;
+    integer index;
+    reg [41:0] lines [0:6];
+    reg [47:0] addr;
+    begin
+      for (index = 0; index < (own_slice ? 4 : 7); index = index + 1) begin
+        lines[index] = random_line(index % 4, index);
+        rfo(lines[index], handle);
+      end
+      wait_quiet(1000);
+      for (index = 0; index < (own_slice ? 4 : 7); index = index + 1) begin
+        writeback(lines[index], 8'hFF, 1'b0, handle);
+        if (own_slice) begin
+          addr = word_addr(random_line(index % 4, 4 + index), 0, 0);
+          watch(addr);
+          atomic(OP_ADD, 1'b1, addr, handle);
+        end
+        if (index == offset) begin
+          addr = word_addr(random_line(1, own_slice ? 0 : 7), 0, 0);
+          watch(addr);
+          atomic(OP_ADD, 1'b1, addr, handle);
+        end
+        tick(1);
+      end
+      if (offset >= (own_slice ? 4 : 7)) begin
+        tick(offset - (own_slice ? 4 : 7));
+        addr = word_addr(random_line(1, own_slice ? 0 : 7), 0, 0);
+        watch(addr);
+        atomic(OP_ADD, 1'b1, addr, handle);
+      end
+      wait_quiet(1000);
+    end
+  endtask
+
+  task automatic run_dr4();
+    integer handle;
+    integer index;
+    reg [47:0] addr;
+    begin
+      start(20, 30000);
+      native_windows();
+
+      phase("single misses on an idle unit");
+      for (index = 0; index < 8; index = index + 1) begin
+        addr = word_addr(random_line(index % 4, index), 0, 0);
+        watch(addr);
+        atomic(OP_ADD, 1'b1, addr, handle);
+        wait_quiet(500);
+      end
+
+      phase("misses to eight slices in consecutive cycles");
+      for (index = 0; index < 8; index = index + 1) begin
+        addr = word_addr(random_line(index % 4, index), 0, 0);
+        watch(addr);
+        atomic(index % 9, 1'b1, addr, handle);
+      end
+      wait_quiet(500);
+
+      phase("writebacks to seven slices and a miss to the eighth");
+      for (index = 0; index < 12; index = index + 1)
+        misses_behind_writebacks(index, 1'b0);
+
+      phase("misses behind writebacks, then a miss behind its own slice's writeback");
+      for (index = 0; index < 8; index = index + 1)
+        misses_behind_writebacks(index, 1'b1);
+    end
+  endtask
+
+  // pick the run
+  reg chosen;
+
+  initial begin
+    chosen = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    @(negedge clk);
+    $display("rau_tb: test=%0s, clock period %0.3f ns", test_name, period_ns);
+    chosen = 1'b1;
+    if (test_name != "workload" && test_name != "emulated" && test_name != "two_slices" &&
+        test_name != "idle" && test_name != "dr1" && test_name != "dr2" && test_name != "dr4" &&
+        test_name != "dr6" && test_name != "dr9" && test_name != "reset" && test_name != "hazards" &&
+        test_name != "ops") begin
+      $display("MISMATCH: unknown test %0s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // give each run its own process, to keep the simulator's code small
+  initial begin wait (chosen); if (test_name == "workload") begin run_workload(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "emulated") begin run_emulated(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "two_slices") begin run_two_slices(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "idle") begin run_idle(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "dr1") begin run_dr1(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "dr2") begin run_dr2(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "dr4") begin run_dr4(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "dr6") begin run_dr6(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "dr9") begin run_dr9(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "reset") begin run_reset(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "hazards") begin run_hazards(); finish_run(); end end
+  initial begin wait (chosen); if (test_name == "ops") begin run_ops(); finish_run(); end end
+
+endmodule
