@@ -59,8 +59,8 @@ with the RTL, the SRAM models and the kit's model of the clock-gate cell:
 
 ``+period_ns`` sets the clock period (1.0 ns when it is absent),
 ``+seed=N`` changes the random lines and operands, and ``+verbose`` prints
-every transfer at the ports. The same files build
-with ``iverilog -g2012 -s rau_tb`` for a four-state run.
+every transfer at the ports. The same files build with
+``iverilog -g2012 -s rau_tb`` for a four-state run.
 
 A run prints its phases as it goes, one summary line for each model and
 ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Each mismatch is printed
@@ -76,7 +76,7 @@ after each reset, unless a run asks for fewer, and returns each credit
 three cycles after the response that used it. It sends a request,
 writeback or snoop whenever it holds a credit for that channel. It answers
 each ``RECALL`` with a writeback of the recalled line 12 cycles later (80
-in ``test=dr2``), and at the end of every run it writes back every line
+or 400 in parts of ``test=dr2``), and at the end of every run it writes back every line
 that it still holds.
 
 The remote model grants 31 ``su_req`` credits from cycle 2 after each
@@ -89,11 +89,12 @@ set of opcodes natively (all nine, none, or ``ADD``, ``XOR`` and
 ``SWAP``), and the windows point at nodes whose set covers their
 ``native`` mask.
 
-Another node's writes are made in two ways, only while no operation is in
-flight on the line. Before a writeback the remote model may change one
-word of the line, as a node that wrote it after the RFO. In a compare-swap
-loop it may add a step to the word after the probe and after each failed
-step, a set number of times, so that the loop must retry.
+The bench also plays another node that writes the remote memory. Before a
+writeback, with nothing else in flight on the line, it may change one word
+of the line, as a node that wrote it after the RFO. In a compare-swap loop
+it may add a step to the word after the probe and after each failed step,
+a set number of times, so that the loop must retry while the operations
+behind it wait.
 
 Checks
 ------
@@ -134,8 +135,8 @@ reset.
 Rules where the interface leaves a choice
 -----------------------------------------
 
-The interface leaves a few outcomes open at the ports. The bench takes the
-following rules for them and checks nothing more.
+The interface leaves a few outcomes open at the ports, and the bench
+takes the following rules at those points.
 
 - A snoop and a request to the same free line, sent in the same cycle,
   may get either snoop result. The interface fixes the result only for
@@ -283,8 +284,8 @@ the findings are those of the design review.
      - writeback after an RFO
      - none
 
-All twelve runs take about 5 seconds together with Verilator on the
-present RTL.
+All twelve runs together take under 10 seconds of simulation with
+Verilator.
 
 Figures
 -------
