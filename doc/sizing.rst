@@ -168,10 +168,35 @@ Setting ``ENTRIES``
 
 Every value from 35 to 48 sustains the target. ``ENTRIES`` is set to the
 value in that range whose trial synthesis of ``rau_slice`` comes nearest
-24,000 cells. The cell counts come from trial synthesis and are filled in
-here once it has run. Until then the default of the interface
-specification, 40 entries, stays in use. It carries 743.4 operations per
-1000 cycles in the table above.
+24,000 cells. The slice was synthesized with the project's flow
+(``make slice-synth``, with ``VERILOG_TOP_PARAMS`` set to each value) from
+the RTL of the first full-size netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENTRIES``
+     - cells
+     - flops
+     - cell area (um2)
+   * - 35
+     - 44,384
+     - 10,008
+     - 6,341
+   * - 40
+     - 45,646
+     - 10,298
+     - 6,540
+   * - 48
+     - 47,735
+     - 10,762
+     - 6,855
+
+The count grows with the table, and every value lies above 24,000, so the
+smallest value that sustains the target is also the nearest:
+``ENTRIES`` is 35. Most of the slice is fixed storage that does not scale
+with the table (the 64 line-copy tags, the link buffers and the slot free
+list), which is why the slice is nearly twice the first estimate.
 
 Model self-test
 ---------------

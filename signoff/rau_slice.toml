@@ -2,9 +2,9 @@ include = "signoff/rau_slice.limits.toml"
 design = "designs/rau_slice.json"
 
 [files]
-synth = "build/flow/slice/results/asap7/rau_slice/base/1_2_yosys.v"
-odb = "build/flow/slice/results/asap7/rau_slice/base/6_final.odb"
-gds = "build/flow/slice/results/asap7/rau_slice/base/6_final.gds"
+synth = "build/flow/results/asap7/rau_slice/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/rau_slice/base/6_final.odb"
+gds = "build/flow/results/asap7/rau_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table
+gives the figures of each. Slack is the worst setup slack at the SS corner
+with 5% derate and 30 ps uncertainty, TNS its total, hold the worst hold
+slack at FF, and overflow the global router's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - slice-01-synth
+     - slice
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none run
+     - none run
+     - 45,646 cells, 6,540 um2
+   * - slice-02-floorplan
+     - slice
+     - detailed placement (trial strip)
+     - -792
+     - -871
+     - not read
+     - none
+     - none run
+     - 54.6% of 21,877 um2
+   * - slice-03-place
+     - slice
+     - detailed placement
+     - -850
+     - -939
+     - +0.9 (ideal clocks)
+     - none
+     - none run
+     - 52.9% of 22,538 um2
+   * - slice-04-place
+     - slice
+     - detailed placement
+     - -1,025
+     - -1,108
+     - +3.1 (ideal clocks)
+     - none
+     - none run
+     - 54.4% of 22,538 um2
+   * - top-01-place
+     - top
+     - placement attempts
+     - not read
+     - not read
+     - not read
+     - none run
+     - none run
+     - stopped on floorplan faults
