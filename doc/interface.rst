@@ -538,7 +538,7 @@ of different classes may interleave. Beats of one class arrive in order.
      - host response
      - ``host_rsp_data``; three beats for ``RFO_DATA``
      - 1 or 3
-     - 3
+     - 1
    * - 1
      - snoop response
      - ``host_snprsp_data`` in bits 15:0
@@ -548,12 +548,12 @@ of different classes may interleave. Beats of one class arrive in order.
      - first-issue request
      - one ``su_req`` half in bits 223:0 (bits 319:224 are zero)
      - 1
-     - 2
+     - 1
    * - 3
      - other scale-up request
      - a half in bits 223:0, or the whole ``WRITE`` flit
      - 1 or 3
-     - 3
+     - 1
 
 A first-issue request is the first scale-up request of an atomic or RFO
 that allocated a pending entry when it arrived. Compare-swap loop steps
@@ -563,8 +563,8 @@ on the wait list or parked use class 3.
 Each receiver grants its initial credits once its reset has ended: the
 slice grants its down-link credits as pulses from cycle 4 (one class bit
 per beat buffer, one pulse a cycle on each class), and the top grants a
-slice its up-link credits from cycle 4, from a copy of the slice's reset
-that is delayed by the same two cycles.
+slice its up-link credits in cycle 4, one pulse on each class, from a copy
+of the slice's reset that is delayed by the same two cycles.
 
 A remote response never waits behind any other class, and the slice takes
 every remote response into its entry in one step, without waiting for

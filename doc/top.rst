@@ -12,9 +12,12 @@ how the top implements them, cycle by cycle, so that you can predict what
 you see at the ports.
 
 Every input bit goes straight into a register, and the valid of its
-channel only chooses which buffer takes it. Every output, the slice links
-included, comes straight from a register. Wide registers are written only
-through an enable, so that synthesis can gate their clocks.
+channel, with the class on a slice up-link, only chooses which buffer
+takes it. Every output, the slice links included, comes straight from a
+register. Wide registers are written only through an enable, so that
+synthesis can gate their clocks. Wide selects are one-hot AND-OR trees,
+because the kit has no multiplexer cell and a binary select tree maps to
+almost four times as many cells.
 
 Units
 -----
@@ -28,35 +31,31 @@ Units
      - units, the eight ``rau_slice`` copies ``u_slice0`` to ``u_slice7``,
        scan wiring
    * - ``rau_top_host_rx``
-     - receive buffers and credits of ``host_req``, ``host_wb`` and
-       ``host_snp``, hashes of every buffered line, order between the
-       three channels
+     - ``host_req``, ``host_wb`` and ``host_snp`` heads, slices of every
+       buffered line, order between the three channels
    * - ``rau_top_rx_queue``
-     - one channel's buffers, written straight from the port, and its
-       credit return
+     - one channel's buffers, written straight from the port, the head
+       select, the slice hash of each buffered line and the credit return
    * - ``rau_top_su_rx``
      - ``su_rsp`` buffers and credits, slice number from the tag
    * - ``rau_top_config``
      - the four window registers, window match, ``CFG`` decode
-   * - ``rau_top_hash``
-     - slice hash of a line address
    * - ``rau_top_downlink``
      - per-slice, per-class credit counters, the two lanes, three-beat
        serialization of lines, the down-link registers
-   * - ``rau_top_uplink``
-     - one per slice: up-link input register, the four class buffers, up-link
-       credit return
    * - ``rau_top_rsp_merge``
-     - ``host_rsp`` and ``host_snprsp`` round robin and output registers,
-       queue of the top's own responses
+     - up-link class 0 and class 1 buffers of every slice and their
+       credits, line assembly, ``host_rsp`` and ``host_snprsp`` round
+       robin and output registers, queue of the top's own responses
    * - ``rau_top_flit_packer``
-     - ``su_req`` arbitration, pairing of halves, copying of writes, output
-       register
+     - up-link class 2 and class 3 buffers of every slice and their
+       credits, write staging, ``su_req`` arbitration, pairing of halves,
+       output register
    * - ``rau_top_clock_reset``
      - reset synchronizer, per-slice reset registers and delayed copies,
        ``idle_req`` capture, wake registers, the eight slice clock gates
-   * - ``rau_top_round_robin``, ``rau_top_select``
-     - round-robin pick and indexed select, shared by the units above
+   * - ``rau_top_round_robin``
+     - round-robin pick, shared by the units above
    * - ``rau_reset_sync``, ``rau_clock_gate``
      - wrappers of the two-stage synchronizer and of the kit clock gate
        ``ICGx1_ASAP7_75t_R``
@@ -64,9 +63,12 @@ Units
 Buffers
 -------
 
-The buffer counts are those that the interface gives for the credits. Fields
-that the interface marks as reserved are not stored, and the top sends them
-as zero.
+The host and scale-up channel buffers are those that the interface gives
+for the credits. Each up-link class has one beat buffer per slice in the
+top, which is also the register that captures the link. Three-beat
+messages are assembled in one shared register on each path instead of in
+per-slice buffers. Fields that the interface marks as reserved are not
+stored, and the top sends them as zero.
 
 .. list-table::
    :header-rows: 1
@@ -95,27 +97,27 @@ as zero.
      - 8
      - 227
      - 1,816
-   * - up-link input registers
-     - 8
-     - 227
-     - 1,816
    * - up-link class 0, host response
-     - 8 x 3
+     - 8
      - 224
-     - 5,376
+     - 1,792
    * - up-link class 1, snoop response
-     - 8 x 1
+     - 8
      - 12
      - 96
    * - up-link class 2, first-issue request
-     - 8 x 2
-     - 208
-     - 3,328
+     - 8
+     - 198
+     - 1,584
    * - up-link class 3, other request
-     - 8 x 3
+     - 8
      - 224
-     - 5,376
-   * - write staging
+     - 1,792
+   * - line assembly, ``host_rsp``
+     - 1
+     - 448
+     - 448
+   * - write staging, ``su_req``
      - 1
      - 448
      - 448
@@ -128,20 +130,22 @@ as zero.
      - 92
      - 368
 
-The host channels use ring buffers. A transfer is written into the buffer
-that the tail pointer names, and the head is read through a select. The
-``su_rsp`` buffers and the up-link class 0 and class 3 buffers are chains
-instead. A message enters at the far end and moves one buffer per cycle
-towards the head while the next buffer is free, so they need no select but
-add up to three cycles when the chain is empty. The credits always keep the
-entry buffer free.
+The channel buffers are rings with one-hot head and tail pointers. A
+transfer is written into the buffer that the tail names, and the head is
+read through a one-hot select, so a message can leave in the cycle after
+it arrives. A freed buffer returns its credit in the next cycle. The
+``su_rsp`` credits thus come back two cycles after the transfer, and
+four credits carry more than one response a cycle.
+
+A class 2 buffer keeps the opcode, size, tag and bits 207:24 of the half,
+because the valid bit of a first-issue half is always set and its other
+bits are reserved.
 
 Miss path
 ---------
 
 A request that misses in its slice leaves on ``su_req`` seven cycles after
-it is valid on ``host_req``. The directed test of the top measures the same
-seven cycles.
+it is valid on ``host_req``.
 
 .. list-table::
    :header-rows: 1
@@ -164,11 +168,11 @@ seven cycles.
      - table match and allocate, up-link register loaded
    * - 5
      - link
-     - ``up_valid`` at the top, captured in the up-link input register
+     - ``up_valid`` at the top, captured in the slice's class 2 buffer
    * - 6
      - top
-     - the request is offered from the input register, the flit is packed
-       into the ``su_req`` register
+     - the request is offered from the buffer, the flit is packed into
+       the ``su_req`` register
    * - 7
      - ``su_req``
      - flit valid
@@ -182,8 +186,16 @@ the interface states for the limit, the following can still use them:
 - a snoop that is older, or arrives in the same cycle, on the request lane;
 - more than one other first-issue request at the packer, since a flit
   takes two;
-- class 3 leading the flit with a write, which holds ``su_req`` for the
-  write's last cycle, or leading with a request of the same slice.
+- class 3 leading the flit, or a write beat of the same slice moving
+  through the second select.
+
+Each slice has one class 2 credit, and the credit takes five cycles to
+return. A second first-issue request of the same slice therefore leaves
+its slice at the earliest five cycles after the first. The seven-cycle
+path holds when no other first-issue request of the same slice arrived on
+``host_req`` in the four cycles before. A second miss to the same slice in
+the next cycle leaves after eleven cycles, and a third in the cycle after
+that after fifteen.
 
 Other latencies, from the cycle in which the message is valid, with
 credits available and no other traffic:
@@ -196,13 +208,13 @@ credits available and no other traffic:
    * - ``CFG`` or ``ERROR`` response on ``host_rsp`` after its request
      - 3
    * - ``su_rsp`` to ``dn_valid`` at the slice
-     - 5
+     - 2
    * - host response beat on the up-link to ``host_rsp_valid``
-     - 5
+     - 2
    * - line on the up-link, last beat to ``host_rsp_valid``
-     - 5
+     - 2
    * - write on the up-link, last beat to ``su_req_valid``
-     - 5
+     - 2
 
 Order of the host channels
 --------------------------
@@ -256,23 +268,45 @@ response is sent to the slice that tag bits 12:10 of ``su_rsp_data`` name.
 The top counts each slice's buffers per class, from the pulses on
 ``dn_credit``, and sends a beat only with a credit of its class.
 
-The up-link side grants 3, 1, 2 and 3 beats for classes 0 to 3 and returns
-one credit per freed beat. A first-issue request (class 2) is offered to
-the packer from the input register in its arrival cycle when its buffer is
-empty, otherwise from the buffer.
+On the up-link the top grants one credit per class and returns it in the
+cycle after the buffer is freed. The slice counts the pulse two cycles
+later, so each class of each slice moves at most one beat every five
+cycles. At the workload's load a slice needs about one host response and
+one scale-up request every eleven cycles.
 
 Response merge
 --------------
 
-The nine sources of ``host_rsp`` (the eight slices and the top's own
-responses) take turns in round-robin order. A source is ready when its
-whole message is in the top. A single-beat response leaves in one cycle. A
-line is copied into the output register one beat per cycle, its slice is
-held for the two beats after the first, and ``host_rsp_valid`` rises with
-the last beat, so ``host_rsp`` moves at most one line every three cycles.
-The host credit is taken when the line starts. The top's own responses
-wait in a two-entry queue. When it is full, a ``CFG`` packet or a request
-that gets ``ERROR`` waits at the head of ``host_req``.
+The nine sources of ``host_rsp`` (the eight slices' class 0 buffers and
+the top's own responses) take turns in round-robin order, one winner per
+cycle. What the winner does depends on its beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - winner
+     - action
+     - host credit
+   * - single-beat response or own response
+     - copied into the output register, ``host_rsp_valid`` in the next
+       cycle
+     - taken
+   * - first beat of an ``RFO_DATA`` line, assembly register free
+     - copied into the low half of the assembly register, the slice is
+       locked to the line
+     - not needed
+   * - second beat of the locked slice
+     - copied into the high half of the assembly register
+     - not needed
+   * - third beat of the locked slice
+     - leaves with the assembled beats as one response
+     - taken
+
+Only one line is assembled at a time. The first beat of another slice's
+line waits in its class 0 buffer until the assembly register is free,
+while single-beat responses of every slice still leave. The top's own
+responses wait in a two-entry queue. When it is full, a ``CFG`` packet or
+a request that gets ``ERROR`` waits at the head of ``host_req``.
 
 ``host_snprsp`` takes the slices' snoop responses in round-robin order, one
 per cycle with a credit.
@@ -280,25 +314,30 @@ per cycle with a credit.
 Flit packer
 -----------
 
-Each slice offers the packer one request per cycle: its first-issue
-request, or its class 3 request when it has no first-issue request or
-class 3 has the turn. The packer then fills the flit:
+Each slice offers the packer one buffer per cycle: its first-issue request
+when it has one, else its class 3 request. A class 3 request therefore
+also waits behind a first-issue request of its own slice, which leaves in
+the same or the next flits. The packer then fills the flit:
 
-1. The first offer in round-robin order leads the flit in half 0.
-   First-issue requests lead, unless class 3 has been passed over in three
-   flits that were sent while it had a request ready. Class 3 then leads
-   the next flit, and it also leads when no first-issue request is offered.
-2. Any other offer from another slice that is a single request (an atomic,
-   ``CAS`` or ``READ``) fills half 1, first-issue requests first. The packer
-   never waits for a partner, and a flit with one request has half 1 zero.
-3. A ``WRITE`` takes the whole flit. Its three beats are copied over three
-   cycles into a staging register, and the flit leaves in the third. In the
-   first two cycles other requests still leave, one per flit, and no second
-   write starts.
+1. First-issue requests lead in half 0, in round-robin order. Class 3
+   leads instead when no first-issue request is offered, or when it has
+   been passed over in three flits that were sent while it had a request
+   offered.
+2. A first-issue lead is paired with the last first-issue request in
+   round-robin order, else with a class 3 request. A class 3 lead is
+   paired with a first-issue request, else with the last class 3 request
+   in round-robin order. The packer never waits for a partner, and a flit
+   with one request has half 1 zero.
+3. A ``WRITE`` takes the whole flit. Its slice is chosen one cycle ahead
+   and stays locked until the write leaves. Beats 0 and 1 are copied
+   through the second select into the staging register as they arrive,
+   and need no ``su_req`` credit. In those two cycles the flit carries no
+   pair. Beat 2 is offered as a class 3 request and, when class 3 leads,
+   leaves with the staged beats. Only one write is collected at a time.
 
-Two requests of one slice never share a flit, because a slice offers one.
-A flit needs one ``su_req`` credit, and a write takes its credit when the
-copy starts.
+Each flit takes one ``su_req`` credit. Requests of two slices can share a
+flit in any combination of classes. Two requests of one slice never share
+a flit, because a slice offers one.
 
 Clock gating
 ------------
@@ -326,7 +365,8 @@ When a slice raises ``idle_req`` at an edge, it still gets the next edge,
 and the gate stops the one after. A beat sent to a gated slice gets the
 three edges that the slice needs to capture it and lower ``idle_req``. The
 slice must therefore raise ``idle_req`` only when no output pulse is
-pending, so that the extra edge clears its outputs.
+pending, so that the extra edge clears its outputs. A slice holds all its
+up-link credits when it has one of each class.
 
 Reset
 -----
@@ -355,7 +395,7 @@ edge 1 and the slices through edge 3.
      - the slices' own reset registers and the top's delayed copies rise,
        partner credit pulses of cycle 2 are captured
    * - 4
-     - slice logic leaves reset, first up-link credit pulses, first
+     - slice logic leaves reset, the up-link credit pulses, first
        down-link credit pulses from the slices
    * - 6
      - the slices' first down-link credits are counted in the top
@@ -375,8 +415,8 @@ edge 1 and the slices through edge 3.
      - 2, 3
    * - ``su_rsp_credit``
      - 2, 3, 4, 5
-   * - ``up_credit`` of each slice, classes 0 to 3
-     - 4 to 6, 4, 4 and 5, 4 to 6
+   * - ``up_credit`` of each slice, each of classes 0 to 3
+     - 4
 
 A pulse on ``host_rsp_credit``, ``host_snprsp_credit`` or ``su_req_credit``
 counts from cycle 2 on. Pulses in earlier cycles are lost, because their
@@ -385,32 +425,52 @@ The host may send from cycle 3, and the top holds the message in its
 buffer until the slice's down-link credits arrive. A reset drops every
 buffered message and restarts all credits from zero.
 
-Size and depth
---------------
+Size and timing
+---------------
 
-A generic Yosys synthesis of ``rau_top`` with the slices as black boxes
-(``synth -flatten``) gives the figures below. The estimate of 16,000 cells
-for the top in *Acton-RAU specification* cannot hold with the buffer counts
-of the interface. Those buffers and the link registers alone take about
-22,000 flops, most of them in the up-link buffers.
+The figures below come from three runs on the top with the slices as
+black boxes. The generic figures are from ``synth -flatten`` and ``ltp
+-noff`` in Yosys. The kit figures are from the project's top synthesis
+script, which keeps every module and maps to the kit's RVT flops and LVT
+logic. The slack is from OpenROAD on that netlist after fanout repair and
+gate sizing with a 150 ps margin target, at the SS corner with 5% derate
+and 30 ps uncertainty. It has no wire parasitics, because the top is not
+placed in that run, so it shows the logic depth and not the final timing.
+The earlier structure is the one with three-beat up-link chains and an
+input register on each link.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - cells, generic
-     - 43,892
+     - earlier structure
+     - this structure
    * - flops
      - 24,437
-   * - flops with an enable
-     - 24,040 (98.4%)
-   * - longest path, two-input generic gates
-     - 33, flit packer
+     - 14,130
+   * - cells, generic
+     - 43,892
+     - 45,944
+   * - cells, kit
+     - 79,480
+     - 41,496
+   * - longest path, generic gates
+     - 33, class 2 and 3 buffers to ``su_req_data``
+     - 28, ``host_req`` buffer to a down-link register
+   * - worst setup slack after repair, no wires
+     - -48 ps, class 3 buffer to ``su_req_data``
+     - +125 ps, ``host_req`` head to a window enable
 
-The longest paths run from the slices' class 2 and class 3 buffers through
-the packer's choice to ``su_req_data``. They are the first paths to check
-in the top's timing reports.
+The generic count rises although the kit count halves, because a one-hot
+AND-OR select counts two generic gates per input where a binary select
+tree counts one multiplexer. The kit count is the one that the size limit
+applies to. The longest generic path in the packer is 22 gates, and in the
+response merge 18.
+
+The channel buffers and the link registers alone take about 13,700 flops.
+So the top cannot reach the estimate of 16,000 cells in *Acton-RAU
+specification* with the buffer counts of the interface, but it is below
+the limit of 48,000 synthesized cells.
 
 Interface rules decided here
 ----------------------------
@@ -423,12 +483,16 @@ follows, and the testbench can rely on them:
 - ``size_log2`` below 12 gives a 4 KB window, and above 47 a window over
   the whole address space.
 - Opcodes 11 to 14 on ``host_req`` get ``ERROR`` from the top.
-- Requests of one slice never share a flit. A ``READ`` pairs like an
-  atomic. The class 3 share counts flits sent while class 3 has a request
-  ready, so cycles without an ``su_req`` credit do not count.
+- A slice offers one request per cycle, its first-issue request first. A
+  ``READ`` pairs like an atomic. The class 3 share counts flits sent while
+  class 3 has a request offered, so cycles without an ``su_req`` credit,
+  and class 3 requests behind a first-issue request of their own slice, do
+  not count.
 - The seven-cycle miss path assumes, beyond the stated conditions, that no
-  older writeback or snoop for the same slice is waiting in the top.
-- Host writebacks and remote ``READ`` responses each move at most one line
-  every three cycles, and so does ``host_rsp``.
+  older writeback or snoop for the same slice is waiting in the top, and
+  that no other first-issue request of the same slice arrived in the four
+  cycles before.
+- ``host_rsp`` assembles one line at a time, and ``su_req`` collects one
+  write at a time.
 - ``scan_out[7:0]`` is zero and ``scan_in[7:0]`` is unused until scan
   insertion stitches the top's own chains.

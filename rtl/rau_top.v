@@ -187,29 +187,22 @@ module rau_top (
         .dn_credit      (dn_credit)
     );
 
-    // connect slices and up-links
+    // connect slices
     wire [7:0]    up_valid;
     wire [15:0]   up_class;
     wire [1791:0] up_data;
     wire [31:0]   up_credit;
+    wire [7:0]    rsp_credit;
+    wire [7:0]    snprsp_credit;
+    wire [7:0]    first_credit;
+    wire [7:0]    other_credit;
 
-    wire [7:0]    rsp_ready;
-    wire [7:0]    rsp_line;
-    wire [1791:0] rsp_beat;
-    wire [7:0]    rsp_taken;
-
-    wire [7:0]    snprsp_ready;
-    wire [95:0]   snprsp_data;
-    wire [7:0]    snprsp_taken;
-
-    wire [7:0]    first_ready;
-    wire [1663:0] first_half;
-    wire [7:0]    first_taken;
-
-    wire [7:0]    other_ready;
-    wire [7:0]    other_write;
-    wire [1791:0] other_beat;
-    wire [7:0]    other_taken;
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_credit
+            assign up_credit[4*k +: 4] = {other_credit[k], first_credit[k], snprsp_credit[k], rsp_credit[k]};
+        end
+    endgenerate
 
     assign scan_out[7:0] = 8'd0;
 
@@ -349,47 +342,17 @@ module rau_top (
         .idle_req  (idle_req[7])
     );
 
-    genvar k;
-    generate
-        for (k = 0; k < 8; k = k + 1) begin : g_uplink
-            rau_top_uplink u_uplink (
-                .clk          (clk),
-                .rst_sync_n   (rst_sync_n),
-                .slice_ready  (slice_ready[k]),
-                .up_valid     (up_valid[k]),
-                .up_class     (up_class[2*k +: 2]),
-                .up_data      (up_data[224*k +: 224]),
-                .up_credit    (up_credit[4*k +: 4]),
-                .rsp_ready    (rsp_ready[k]),
-                .rsp_line     (rsp_line[k]),
-                .rsp_beat     (rsp_beat[224*k +: 224]),
-                .rsp_pop      (rsp_taken[k]),
-                .snprsp_ready (snprsp_ready[k]),
-                .snprsp_data  (snprsp_data[12*k +: 12]),
-                .snprsp_pop   (snprsp_taken[k]),
-                .first_ready  (first_ready[k]),
-                .first_half   (first_half[208*k +: 208]),
-                .first_pop    (first_taken[k]),
-                .other_ready  (other_ready[k]),
-                .other_write  (other_write[k]),
-                .other_beat   (other_beat[224*k +: 224]),
-                .other_pop    (other_taken[k])
-            );
-        end
-    endgenerate
-
     // merge host responses
     rau_top_rsp_merge u_rsp_merge (
         .clk                (clk),
         .rst_sync_n         (rst_sync_n),
         .partner_rst_n      (partner_rst_n),
-        .rsp_ready          (rsp_ready),
-        .rsp_line           (rsp_line),
-        .rsp_beat           (rsp_beat),
-        .rsp_pop            (rsp_taken),
-        .snprsp_ready       (snprsp_ready),
-        .snprsp_data        (snprsp_data),
-        .snprsp_pop         (snprsp_taken),
+        .slice_ready        (slice_ready),
+        .up_valid           (up_valid),
+        .up_class           (up_class),
+        .up_data            (up_data),
+        .rsp_credit         (rsp_credit),
+        .snprsp_credit      (snprsp_credit),
         .own_push           (own_push),
         .own_error          (req_error),
         .own_tag            (req_message[17:8]),
@@ -407,13 +370,12 @@ module rau_top (
         .clk           (clk),
         .rst_sync_n    (rst_sync_n),
         .partner_rst_n (partner_rst_n),
-        .first_ready   (first_ready),
-        .first_half    (first_half),
-        .first_pop     (first_taken),
-        .other_ready   (other_ready),
-        .other_write   (other_write),
-        .other_beat    (other_beat),
-        .other_pop     (other_taken),
+        .slice_ready   (slice_ready),
+        .up_valid      (up_valid),
+        .up_class      (up_class),
+        .up_data       (up_data),
+        .first_credit  (first_credit),
+        .other_credit  (other_credit),
         .su_req_credit (su_req_credit),
         .su_req_valid  (su_req_valid),
         .su_req_data   (su_req_data)

@@ -61,11 +61,13 @@ module rau_top_downlink (
                     credit_in <= dn_credit[4*k +: 4];
             end
 
-            // Form the sums from registers, so the late send only selects.
+            // Form the sums from registers, so the late send only selects,
+            // and keep a registered copy of count != 0 for the same reason.
             wire [2:0] request_sum = request_credits + {2'd0, credit_in[0]};
             wire [2:0] writeback_sum = writeback_credits + {2'd0, credit_in[1]};
             wire [2:0] snoop_sum = snoop_credits + {2'd0, credit_in[2]};
             wire [2:0] response_sum = response_credits + {2'd0, credit_in[3]};
+            reg  [3:0] room;
 
             always @(posedge clk) begin
                 if (!rst_sync_n) begin
@@ -73,18 +75,23 @@ module rau_top_downlink (
                     writeback_credits <= 3'd0;
                     snoop_credits <= 3'd0;
                     response_credits <= 3'd0;
+                    room <= 4'd0;
                 end else begin
                     request_credits <= req_sent[k] ? request_sum - 3'd1 : request_sum;
                     writeback_credits <= wb_sent[k] ? writeback_sum - 3'd1 : writeback_sum;
                     snoop_credits <= snp_sent[k] ? snoop_sum - 3'd1 : snoop_sum;
                     response_credits <= rsp_sent[k] ? response_sum - 3'd1 : response_sum;
+                    room[0] <= req_sent[k] ? request_sum > 3'd1 : request_sum != 3'd0;
+                    room[1] <= wb_sent[k] ? writeback_sum > 3'd1 : writeback_sum != 3'd0;
+                    room[2] <= snp_sent[k] ? snoop_sum > 3'd1 : snoop_sum != 3'd0;
+                    room[3] <= rsp_sent[k] ? response_sum > 3'd1 : response_sum != 3'd0;
                 end
             end
 
-            assign request_room[k] = request_credits != 3'd0;
-            assign writeback_room[k] = writeback_credits != 3'd0;
-            assign snoop_room[k] = snoop_credits != 3'd0;
-            assign response_room[k] = response_credits != 3'd0;
+            assign request_room[k] = room[0];
+            assign writeback_room[k] = room[1];
+            assign snoop_room[k] = room[2];
+            assign response_room[k] = room[3];
         end
     endgenerate
 
@@ -122,36 +129,42 @@ module rau_top_downlink (
     assign req_taken = req_go;
     assign snp_taken = snp_go;
 
-    // cut lines into beats
-    reg  [1:0]   wb_beat;
-    reg  [1:0]   rsp_beat;
-    wire         rsp_line = rsp_message[3:0] == OP_READ;
-    wire [223:0] wb_data = wb_beat[1] ? {96'd0, wb_message[575:448]} : (wb_beat[0] ? wb_message[447:224] : wb_message[223:0]);
-    wire [223:0] rsp_data = rsp_beat[1] ? {96'd0, rsp_message[575:448]} : (rsp_beat[0] ? rsp_message[447:224] : rsp_message[223:0]);
+    // cut lines into beats, one-hot beat counts
+    reg  [2:0] wb_beat;
+    reg  [2:0] rsp_beat;
+    wire       rsp_line = rsp_message[3:0] == OP_READ;
 
-    assign wb_done = wb_go & (wb_beat == 2'd2);
-    assign rsp_done = rsp_go & (!rsp_line | (rsp_beat == 2'd2));
+    assign wb_done = wb_go & wb_beat[2];
+    assign rsp_done = rsp_go & (!rsp_line | rsp_beat[2]);
 
     always @(posedge clk) begin
         if (!rst_sync_n)
-            wb_beat <= 2'd0;
+            wb_beat <= 3'b001;
         else if (wb_done)
-            wb_beat <= 2'd0;
+            wb_beat <= 3'b001;
         else if (wb_go)
-            wb_beat <= wb_beat + 2'd1;
+            wb_beat <= {wb_beat[1:0], 1'b0};
     end
 
     always @(posedge clk) begin
         if (!rst_sync_n)
-            rsp_beat <= 2'd0;
+            rsp_beat <= 3'b001;
         else if (rsp_done)
-            rsp_beat <= 2'd0;
+            rsp_beat <= 3'b001;
         else if (rsp_go)
-            rsp_beat <= rsp_beat + 2'd1;
+            rsp_beat <= {rsp_beat[1:0], 1'b0};
     end
 
     // select lane beats
-    wire [223:0] line_lane = rsp_go ? rsp_data : wb_data;
+    wire [2:0] rsp_pick = rsp_go ? rsp_beat : 3'd0;
+    wire [2:0] wb_pick = rsp_go ? 3'd0 : wb_beat;
+
+    wire [223:0] line_lane = (rsp_message[223:0] & {224{rsp_pick[0]}})
+                           | (rsp_message[447:224] & {224{rsp_pick[1]}})
+                           | ({96'd0, rsp_message[575:448]} & {224{rsp_pick[2]}})
+                           | (wb_message[223:0] & {224{wb_pick[0]}})
+                           | (wb_message[447:224] & {224{wb_pick[1]}})
+                           | ({96'd0, wb_message[575:448]} & {224{wb_pick[2]}});
     wire [1:0]   line_class = rsp_go ? 2'd3 : 2'd1;
     wire [223:0] host_lane = snp_go ? {160'd0, snp_message} : req_beat;
     wire [1:0]   host_class = snp_go ? 2'd2 : 2'd0;
@@ -176,7 +189,7 @@ module rau_top_downlink (
             always @(posedge clk) begin
                 if (line_load[k] | host_load[k]) begin
                     beat_class <= line_load[k] ? line_class : host_class;
-                    data <= line_load[k] ? line_lane : host_lane;
+                    data <= (line_lane & {224{line_load[k]}}) | (host_lane & {224{host_load[k]}});
                 end
             end
 

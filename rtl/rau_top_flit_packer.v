@@ -4,62 +4,167 @@ module rau_top_flit_packer (
     input  wire          clk,
     input  wire          rst_sync_n,
     input  wire          partner_rst_n,
+    input  wire [7:0]    slice_ready,
 
-    input  wire [7:0]    first_ready,
-    input  wire [1663:0] first_half,
-    output wire [7:0]    first_pop,
-
-    input  wire [7:0]    other_ready,
-    input  wire [7:0]    other_write,
-    input  wire [1791:0] other_beat,
-    output wire [7:0]    other_pop,
+    input  wire [7:0]    up_valid,
+    input  wire [15:0]   up_class,
+    input  wire [1791:0] up_data,
+    output reg  [7:0]    first_credit,
+    output reg  [7:0]    other_credit,
 
     input  wire          su_req_credit,
     output reg           su_req_valid,
     output reg  [639:0]  su_req_data
 );
 
-    // A write is copied one beat per cycle. Its first two beats wait in
-    // the staging register and the third leaves with them. While it is
-    // copied, other requests still leave one per flit through the second
-    // select.
-    reg  [1:0]   write_beat;
-    reg  [7:0]   write_slice;
-    reg  [447:0] staging;
-    wire         copying = write_beat != 2'd0;
-    wire         collect = write_beat == 2'd1;
-    wire         finish = write_beat == 2'd2;
+    localparam [3:0] OP_WRITE = 4'd11;
 
-    // Class 3 goes first once it has been passed over in three flits while
-    // ready. It also goes when no first-issue request is waiting.
+    // Each slice has one first-issue buffer and one buffer for its other
+    // scale-up requests, and its up-link is captured straight into them. A
+    // first-issue half keeps opcode, size, tag and bits 207:24, because its
+    // valid bit is always set and its reserved bits are zero.
+    reg  [7:0]    first_ready;
+    reg  [7:0]    other_ready;
+    wire [7:0]    first_pop;
+    wire [7:0]    other_pop;
+    wire [1583:0] first_half;
+    wire [1791:0] other_beat;
+
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_buffer
+            wire         to_first = up_valid[k] & (up_class[2*k +: 2] == 2'd2);
+            wire         to_other = up_valid[k] & (up_class[2*k +: 2] == 2'd3);
+            wire [223:0] link = up_data[224*k +: 224];
+            reg  [197:0] first;
+            reg  [223:0] other;
+
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    first_ready[k] <= 1'b0;
+                    other_ready[k] <= 1'b0;
+                end else begin
+                    first_ready[k] <= to_first | (first_ready[k] & !first_pop[k]);
+                    other_ready[k] <= to_other | (other_ready[k] & !other_pop[k]);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (to_first)
+                    first <= {link[207:24], link[16:8], link[5:1]};
+            end
+
+            always @(posedge clk) begin
+                if (to_other)
+                    other <= link;
+            end
+
+            // Return one credit per freed buffer. The first grant follows
+            // the slice's delayed reset copy.
+            reg granted;
+
+            always @(posedge clk) begin
+                if (!slice_ready[k]) begin
+                    granted <= 1'b0;
+                    first_credit[k] <= 1'b0;
+                    other_credit[k] <= 1'b0;
+                end else begin
+                    granted <= 1'b1;
+                    first_credit[k] <= first_pop[k] | !granted;
+                    other_credit[k] <= other_pop[k] | !granted;
+                end
+            end
+
+            assign first_half[198*k +: 198] = first;
+            assign other_beat[224*k +: 224] = other;
+        end
+    endgenerate
+
+    // count flit credits
+    reg       credit_in;
+    reg [4:0] credits;
+    reg       credit_ok;
+    wire      send;
+
+    always @(posedge clk) begin
+        if (!partner_rst_n)
+            credit_in <= 1'b0;
+        else
+            credit_in <= su_req_credit;
+    end
+
+    wire [4:0] credit_sum = credits + {4'd0, credit_in};
+
+    // Keep a registered copy of credits != 0, so the send decision does not
+    // wait for the compare.
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            credits <= 5'd0;
+            credit_ok <= 1'b0;
+        end else if (send) begin
+            credits <= credit_sum - 5'd1;
+            credit_ok <= credit_sum > 5'd1;
+        end else begin
+            credits <= credit_sum;
+            credit_ok <= credit_sum != 5'd0;
+        end
+    end
+
+    // A write is collected in the staging register. Its slice is chosen
+    // one cycle ahead and stays locked until the write leaves. Beats 0 and
+    // 1 are copied through the second select and need no credit. Beat 2
+    // leaves with the staged beats as one flit.
+    reg  [7:0]   locked;
+    reg          write_armed;
+    reg          write_low;
+    reg          write_high;
+    reg  [447:0] staging;
+
+    // sort class 3 beats
+    wire [7:0] is_write;
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_kind
+            assign is_write[k] = other_beat[224*k+1 +: 4] == OP_WRITE;
+        end
+    endgenerate
+
+    wire [7:0] single = other_ready & ~locked & ~is_write;
+    wire [7:0] write_head = other_ready & ~locked & is_write;
+    wire       locked_ready = (other_ready & locked) != 8'd0;
+    wire       collect = write_armed | (write_low & locked_ready);
+    wire       write_ready = write_high & locked_ready;
+
+    // Class 3 leads once it has been passed over in three flits while it
+    // had a request ready. It also leads when no first-issue request waits.
     reg  [1:0] other_skips;
     wire       other_turn = other_skips == 2'd3;
 
-    // Each slice offers one request: its first-issue request, or its other
-    // request when it has no first-issue request or class 3 has the turn.
-    // A slice whose write is being copied offers nothing, and no other
-    // write starts meanwhile.
-    wire [7:0] hold = copying ? write_slice : 8'd0;
-    wire [7:0] first_usable = first_ready & ~hold;
-    wire [7:0] other_usable = other_ready & ~hold & ~(copying ? other_write : 8'd0);
-    wire [7:0] offer_other = other_usable & ({8{other_turn}} | ~first_usable);
-    wire [7:0] offer_first = first_usable & ~offer_other;
-    wire [7:0] offer_half = offer_other & ~other_write;
-    wire [7:0] usable_half = other_usable & ~other_write;
+    // Each slice offers one buffer to the two selects, its first-issue
+    // request when it has one, so a class 3 request also waits behind the
+    // first-issue requests of its own slice. The locked slice offers class
+    // 3 only while it holds a write beat. Every term is local to its slice,
+    // to keep this wide select early.
+    wire [7:0] write_offer = locked & ({8{write_armed}} | (other_ready & {8{write_low | write_high}}));
+    wire [7:0] use_other = write_offer | (single & ~first_ready);
+    wire [7:0] offer_first = first_ready & ~write_offer;
+    wire [7:0] offer_single = single & ~first_ready;
 
-    // When class 3 leads, every slice with an other request offers it, so
-    // its picks need registered state only.
-    wire lead_other = (other_usable != 8'd0) & (other_turn | (first_usable == 8'd0));
+    wire first_any = offer_first != 8'd0;
+    wire single_any = offer_single != 8'd0;
+    wire other_any = single_any | write_ready;
+    wire lead_other = other_any & (other_turn | !first_any);
+    wire lead_write = lead_other & write_ready;
 
-    // pick offers round robin
+    // pick both ends of each class round robin
     reg  [7:0] first_previous;
     reg  [7:0] other_previous;
+    reg  [7:0] write_previous;
     wire [7:0] first_lead;
     wire [7:0] first_tail;
-    wire [7:0] other_lead;
-    wire [7:0] half_lead;
-    wire [7:0] half_tail;
-    wire [7:0] half_fill;
+    wire [7:0] single_lead;
+    wire [7:0] single_tail;
+    wire [7:0] head_pick;
 
     rau_top_round_robin #(.N(8), .LAST(0)) u_first_lead (
         .request  (offer_first),
@@ -73,223 +178,172 @@ module rau_top_flit_packer (
         .pick     (first_tail)
     );
 
-    rau_top_round_robin #(.N(8), .LAST(0)) u_other_lead (
-        .request  (other_usable),
+    rau_top_round_robin #(.N(8), .LAST(0)) u_single_lead (
+        .request  (offer_single),
         .previous (other_previous),
-        .pick     (other_lead)
+        .pick     (single_lead)
     );
 
-    rau_top_round_robin #(.N(8), .LAST(0)) u_half_lead (
-        .request  (usable_half),
+    rau_top_round_robin #(.N(8), .LAST(1)) u_single_tail (
+        .request  (offer_single),
         .previous (other_previous),
-        .pick     (half_lead)
+        .pick     (single_tail)
     );
 
-    rau_top_round_robin #(.N(8), .LAST(1)) u_half_tail (
-        .request  (usable_half),
-        .previous (other_previous),
-        .pick     (half_tail)
+    rau_top_round_robin #(.N(8), .LAST(0)) u_head_pick (
+        .request  (write_head),
+        .previous (write_previous),
+        .pick     (head_pick)
     );
 
-    rau_top_round_robin #(.N(8), .LAST(0)) u_half_fill (
-        .request  (offer_half),
-        .previous (other_previous),
-        .pick     (half_fill)
-    );
-
-    // count offers beside the picks
-    wire [7:0] first_below;
-    wire [7:0] half_below;
-
-    genvar k;
-    generate
-        for (k = 0; k < 8; k = k + 1) begin : g_count
-            if (k == 0) begin : g_none
-                assign first_below[k] = 1'b0;
-                assign half_below[k] = 1'b0;
-            end else begin : g_some
-                assign first_below[k] = offer_first[k-1:0] != {k{1'b0}};
-                assign half_below[k] = usable_half[k-1:0] != {k{1'b0}};
-            end
+    // find two or more offers, halves first
+    function two_of;
+        input [7:0] offers;
+        reg   [3:0] pairs;
+        reg   [3:0] any;
+        begin
+            pairs = {offers[7] & offers[6], offers[5] & offers[4], offers[3] & offers[2], offers[1] & offers[0]};
+            any = {offers[7] | offers[6], offers[5] | offers[4], offers[3] | offers[2], offers[1] | offers[0]};
+            two_of = (pairs != 4'd0) | ((any[3] | any[2]) & (any[1] | any[0])) | (any[3] & any[2]) | (any[1] & any[0]);
         end
-    endgenerate
+    endfunction
 
-    wire any_first = offer_first != 8'd0;
-    wire two_first = (offer_first & first_below) != 8'd0;
-    wire two_half = (usable_half & half_below) != 8'd0;
-    wire other_is_write = (other_lead & other_write) != 8'd0;
-    wire lead_write = lead_other & other_is_write;
+    wire two_first = two_of(offer_first);
+    wire two_single = two_of(offer_single);
 
-    // choose lead and second half
-    wire [7:0] lead = lead_other ? other_lead : first_lead;
-    wire [7:0] second;
+    // A first-issue lead is paired with the other end of class 2, else
+    // with a class 3 single. A class 3 lead is paired with class 2 first.
+    // No pair is formed while the second select copies a write beat, and
+    // the flit then masks that beat out of half 1.
+    wire pair_first_tail = !collect & !lead_other & two_first;
+    wire pair_single_lead = !collect & !lead_other & !two_first & single_any;
+    wire pair_first_lead = !collect & lead_other & !lead_write & first_any;
+    wire pair_single_tail = !collect & lead_other & !lead_write & !first_any & two_single;
 
-    assign second = !lead_other ? (two_first ? first_tail : half_fill)
-                  : any_first ? first_lead
-                  : other_is_write ? half_lead
-                  : two_half ? half_tail : 8'd0;
-
-    wire lead_exists = lead_other | any_first;
-    wire second_first = lead_other ? any_first : two_first;
-    wire second_other = lead_other ? (!any_first & (other_is_write ? (usable_half != 8'd0) : two_half)) : (!two_first & (offer_half != 8'd0));
-    wire second_exists = second_first | second_other;
-
-    // count flit credits
-    reg       credit_in;
-    reg [4:0] credits;
-
-    wire can_send = !copying & (credits != 5'd0);
-    wire start = can_send & lead_write;
-    wire pair_send = can_send & !lead_write & lead_exists;
-    wire single_start = start & second_exists & (credits > 5'd1);
-    wire single_collect = collect & lead_exists & (credits != 5'd0);
-    wire single_send = single_start | single_collect;
-
-    always @(posedge clk) begin
-        if (!partner_rst_n)
-            credit_in <= 1'b0;
-        else
-            credit_in <= su_req_credit;
-    end
-
-    // precompute the credit sum
-    wire [4:0] credit_sum = credits + {4'd0, credit_in};
-
-    always @(posedge clk) begin
-        if (!rst_sync_n)
-            credits <= 5'd0;
-        else if (single_start)
-            credits <= credit_sum - 5'd2;
-        else if (start | pair_send | single_collect)
-            credits <= credit_sum - 5'd1;
-        else
-            credits <= credit_sum;
-    end
+    assign send = credit_ok & (first_any | other_any);
 
     // take the chosen requests
-    wire       lead_go = can_send | single_collect;
-    wire       second_go = can_send & (!lead_write | (credits > 5'd1));
-    wire       first_taken = (lead_go & !lead_other & any_first) | (second_go & second_first);
-    wire       other_taken = (lead_go & lead_other) | (second_go & second_other);
-    wire [7:0] taken = (lead_go ? lead : 8'd0) | (second_go ? second : 8'd0);
+    wire [7:0] first_taken = (first_lead & {8{!lead_other | pair_first_lead}})
+                           | (first_tail & {8{pair_first_tail}});
+    wire [7:0] single_taken = (single_lead & {8{(lead_other & !lead_write) | pair_single_lead}})
+                            | (single_tail & {8{pair_single_tail}});
+    wire       write_taken = collect | (send & lead_write);
+    wire       write_done = send & lead_write;
 
-    assign first_pop = taken & ~offer_other;
-    assign other_pop = (taken & offer_other) | hold;
+    assign first_pop = send ? first_taken : 8'd0;
+    assign other_pop = (send ? single_taken : 8'd0) | (write_taken ? locked : 8'd0);
 
     // advance pointers and skip count
     always @(posedge clk) begin
         if (!rst_sync_n)
-            first_previous <= 8'd0;
-        else if (first_taken)
+            first_previous <= 8'h80;
+        else if (send & (first_taken != 8'd0))
             first_previous <= first_lead;
     end
 
     always @(posedge clk) begin
         if (!rst_sync_n)
-            other_previous <= 8'd0;
-        else if (other_taken)
-            other_previous <= lead_other ? other_lead : half_fill;
+            other_previous <= 8'h80;
+        else if (send & (single_taken != 8'd0))
+            other_previous <= single_lead;
     end
 
     always @(posedge clk) begin
         if (!rst_sync_n)
             other_skips <= 2'd0;
-        else if (other_taken)
+        else if (send & ((single_taken != 8'd0) | lead_write))
             other_skips <= 2'd0;
-        else if (pair_send & (other_ready != 8'd0))
+        else if (send & other_any)
             other_skips <= other_skips + 2'd1;
     end
 
     // step through a write
+    wire arm = !(write_armed | write_low | write_high) & (write_head != 8'd0);
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            locked <= 8'd0;
+            write_armed <= 1'b0;
+            write_low <= 1'b0;
+            write_high <= 1'b0;
+        end else begin
+            if (arm)
+                locked <= head_pick;
+            else if (write_done)
+                locked <= 8'd0;
+            write_armed <= arm;
+            write_low <= (write_armed & collect) | (write_low & !collect);
+            write_high <= (write_low & collect) | (write_high & !write_done);
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_sync_n)
-            write_beat <= 2'd0;
-        else if (start)
-            write_beat <= 2'd1;
-        else if (collect)
-            write_beat <= 2'd2;
-        else
-            write_beat <= 2'd0;
+            write_previous <= 8'h80;
+        else if (arm)
+            write_previous <= head_pick;
     end
 
-    always @(posedge clk) begin
-        if (start)
-            write_slice <= lead;
-    end
-
-    // select the halves
-    wire [7:0]    other_offered = offer_other | hold;
-    wire [1791:0] offer_data;
+    // Restore the fixed fields of a first-issue half, whose valid bit is
+    // set and whose reserved bits are zero.
+    wire [1791:0] offer;
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : g_offer
-            assign offer_data[224*k +: 224] = other_offered[k] ? other_beat[224*k +: 224] : {16'd0, first_half[208*k +: 208]};
+            wire [197:0] half = first_half[198*k +: 198];
+            wire [223:0] first_beat = {16'd0, half[197:14], 7'd0, half[13:5], 2'd0, half[4:0], 1'b1};
+            assign offer[224*k +: 224] = use_other[k] ? other_beat[224*k +: 224] : first_beat;
         end
     endgenerate
 
-    // encode every pick
-    function [2:0] encode;
-        input [7:0] onehot;
-        begin
-            encode = {|(onehot & 8'hf0), |(onehot & 8'hcc), |(onehot & 8'haa)};
+    // select lead and second
+    wire [7:0] lead_pick = (locked & {8{lead_write}})
+                         | (single_lead & {8{lead_other & !lead_write}})
+                         | (first_lead & {8{!lead_other}});
+    wire [7:0] second_pick = (locked & {8{collect}})
+                           | (first_tail & {8{pair_first_tail}})
+                           | (single_lead & {8{pair_single_lead}})
+                           | (first_lead & {8{pair_first_lead}})
+                           | (single_tail & {8{pair_single_tail}});
+
+    reg     [223:0] lead_half;
+    reg     [223:0] second_half;
+    integer         source;
+
+    always @(*) begin
+        lead_half = 224'd0;
+        second_half = 224'd0;
+        for (source = 0; source < 8; source = source + 1) begin
+            lead_half = lead_half | (offer[224*source +: 224] & {224{lead_pick[source]}});
+            second_half = second_half | (offer[224*source +: 224] & {224{second_pick[source]}});
         end
-    endfunction
-
-    wire [2:0] lead_pick_index = lead_other ? encode(other_lead) : encode(first_lead);
-    wire [2:0] lead_index = copying ? encode(write_slice) : lead_pick_index;
-    wire [2:0] fill_index = !lead_other ? (two_first ? encode(first_tail) : encode(half_fill))
-                          : any_first ? encode(first_lead)
-                          : other_is_write ? encode(half_lead)
-                          : encode(half_tail);
-    wire [2:0] second_index = collect ? lead_pick_index : fill_index;
-    wire [223:0] lead_half;
-    wire [223:0] second_half;
-
-    rau_top_select #(.WIDTH(224), .INDEX_BITS(3)) u_lead_half (
-        .in    (offer_data),
-        .index (lead_index),
-        .out   (lead_half)
-    );
-
-    rau_top_select #(.WIDTH(224), .INDEX_BITS(3)) u_second_half (
-        .in    (offer_data),
-        .index (second_index),
-        .out   (second_half)
-    );
-
-    always @(posedge clk) begin
-        if (start)
-            staging[223:0] <= lead_half;
     end
 
     always @(posedge clk) begin
-        if (collect)
-            staging[447:224] <= lead_half;
+        if (write_armed)
+            staging[223:0] <= second_half;
+    end
+
+    always @(posedge clk) begin
+        if (write_low & collect)
+            staging[447:224] <= second_half;
     end
 
     // load the flit register
-    wire [223:0] pair_second = second_exists ? second_half : 224'd0;
-    reg  [639:0] flit;
-
-    always @(*) begin
-        if (finish)
-            flit = {lead_half[191:0], staging};
-        else if (single_send)
-            flit = {416'd0, second_half};
-        else
-            flit = {96'd0, pair_second, 96'd0, lead_half};
-    end
-
     always @(posedge clk) begin
         if (!rst_sync_n)
             su_req_valid <= 1'b0;
         else
-            su_req_valid <= pair_send | single_send | finish;
+            su_req_valid <= send;
     end
 
     always @(posedge clk) begin
-        if (pair_send | single_send | finish)
-            su_req_data <= flit;
+        if (send) begin
+            if (lead_write)
+                su_req_data <= {lead_half[191:0], staging};
+            else
+                su_req_data <= {96'd0, second_half & {224{!collect}}, 96'd0, lead_half};
+        end
     end
 
 endmodule

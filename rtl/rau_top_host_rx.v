@@ -35,18 +35,21 @@ module rau_top_host_rx (
     input  wire         snp_pop
 );
 
-    // buffer the three channels
+    // buffer the three channels, reserved fields dropped
     wire [3:0]   req_live;
-    wire [1:0]   req_head;
-    wire [755:0] req_slots;
+    wire [3:0]   req_head;
+    wire [188:0] req_stored;
+    wire [11:0]  req_slices;
     wire [1:0]   wb_live;
-    wire         wb_head;
-    wire [1127:0] wb_slots;
+    wire [1:0]   wb_head;
+    wire [563:0] wb_stored;
+    wire [5:0]   wb_slices;
     wire [1:0]   snp_live;
-    wire         snp_head;
-    wire [103:0] snp_slots;
+    wire [1:0]   snp_head;
+    wire [51:0]  snp_stored;
+    wire [5:0]   snp_slices;
 
-    rau_top_rx_queue #(.WIDTH(189), .INDEX_BITS(2)) u_req_queue (
+    rau_top_rx_queue #(.WIDTH(189), .DEPTH(4), .LINE_LSB(19)) u_req_queue (
         .clk        (clk),
         .rst_sync_n (rst_sync_n),
         .in_valid   (host_req_valid),
@@ -54,11 +57,12 @@ module rau_top_host_rx (
         .credit     (host_req_credit),
         .live       (req_live),
         .head       (req_head),
-        .slot_data  (req_slots),
+        .head_data  (req_stored),
+        .slot_slice (req_slices),
         .pop        (req_pop)
     );
 
-    rau_top_rx_queue #(.WIDTH(564), .INDEX_BITS(1)) u_wb_queue (
+    rau_top_rx_queue #(.WIDTH(564), .DEPTH(2), .LINE_LSB(0)) u_wb_queue (
         .clk        (clk),
         .rst_sync_n (rst_sync_n),
         .in_valid   (host_wb_valid),
@@ -66,11 +70,12 @@ module rau_top_host_rx (
         .credit     (host_wb_credit),
         .live       (wb_live),
         .head       (wb_head),
-        .slot_data  (wb_slots),
+        .head_data  (wb_stored),
+        .slot_slice (wb_slices),
         .pop        (wb_pop)
     );
 
-    rau_top_rx_queue #(.WIDTH(52), .INDEX_BITS(1)) u_snp_queue (
+    rau_top_rx_queue #(.WIDTH(52), .DEPTH(2), .LINE_LSB(0)) u_snp_queue (
         .clk        (clk),
         .rst_sync_n (rst_sync_n),
         .in_valid   (host_snp_valid),
@@ -78,72 +83,45 @@ module rau_top_host_rx (
         .credit     (host_snp_credit),
         .live       (snp_live),
         .head       (snp_head),
-        .slot_data  (snp_slots),
+        .head_data  (snp_stored),
+        .slot_slice (snp_slices),
         .pop        (snp_pop)
     );
 
-    // hash every buffered line
-    wire [11:0] req_slices;
-    wire [5:0]  wb_slices;
-    wire [5:0]  snp_slices;
-
-    genvar i;
-    genvar j;
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : g_req_hash
-            rau_top_hash u_hash (
-                .line  (req_slots[189*i+19 +: 42]),
-                .slice (req_slices[3*i +: 3])
-            );
-        end
-
-        for (i = 0; i < 2; i = i + 1) begin : g_line_hash
-            rau_top_hash u_wb_hash (
-                .line  (wb_slots[564*i +: 42]),
-                .slice (wb_slices[3*i +: 3])
-            );
-
-            rau_top_hash u_snp_hash (
-                .line  (snp_slots[52*i +: 42]),
-                .slice (snp_slices[3*i +: 3])
-            );
-        end
-    endgenerate
-
     // present the heads
-    wire [188:0] req_stored;
-    wire [563:0] wb_stored;
-    wire [51:0]  snp_stored;
-
-    rau_top_select #(.WIDTH(189), .INDEX_BITS(2)) u_req_head (
-        .in    (req_slots),
-        .index (req_head),
-        .out   (req_stored)
-    );
-
-    rau_top_select #(.WIDTH(564), .INDEX_BITS(1)) u_wb_head (
-        .in    (wb_slots),
-        .index (wb_head),
-        .out   (wb_stored)
-    );
-
-    rau_top_select #(.WIDTH(52), .INDEX_BITS(1)) u_snp_head (
-        .in    (snp_slots),
-        .index (snp_head),
-        .out   (snp_stored)
-    );
-
-    assign req_valid = req_live[req_head];
+    assign req_valid = (req_live & req_head) != 4'd0;
     assign req_message = {req_stored[188:5], 3'd0, req_stored[4:0]};
-    assign req_slice = req_slices[3*req_head +: 3];
 
-    assign wb_valid = wb_live[wb_head];
+    assign wb_valid = (wb_live & wb_head) != 2'd0;
     assign wb_message = {wb_stored[563:52], 12'd0, wb_stored[51:0]};
-    assign wb_slice = wb_slices[3*wb_head +: 3];
 
-    assign snp_valid = snp_live[snp_head];
+    assign snp_valid = (snp_live & snp_head) != 2'd0;
     assign snp_message = {12'd0, snp_stored};
-    assign snp_slice = snp_slices[3*snp_head +: 3];
+
+    // pick the slices of the heads
+    reg [2:0] req_head_slice;
+    reg [2:0] wb_head_slice;
+    reg [2:0] snp_head_slice;
+    integer   slot;
+
+    always @(*) begin
+        req_head_slice = 3'd0;
+        for (slot = 0; slot < 4; slot = slot + 1)
+            req_head_slice = req_head_slice | (req_slices[3*slot +: 3] & {3{req_head[slot]}});
+    end
+
+    always @(*) begin
+        wb_head_slice = 3'd0;
+        snp_head_slice = 3'd0;
+        for (slot = 0; slot < 2; slot = slot + 1) begin
+            wb_head_slice = wb_head_slice | (wb_slices[3*slot +: 3] & {3{wb_head[slot]}});
+            snp_head_slice = snp_head_slice | (snp_slices[3*slot +: 3] & {3{snp_head[slot]}});
+        end
+    end
+
+    assign req_slice = req_head_slice;
+    assign wb_slice = wb_head_slice;
+    assign snp_slice = snp_head_slice;
 
     // mark freshly written buffers
     reg [3:0] req_seen;
@@ -177,6 +155,8 @@ module rau_top_host_rx (
     wire [7:0] req_before_snp_all;
     wire [3:0] wb_before_snp_all;
 
+    genvar i;
+    genvar j;
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_req_order
             for (j = 0; j < 2; j = j + 1) begin : g_other
@@ -224,8 +204,12 @@ module rau_top_host_rx (
         end
     endgenerate
 
-    assign req_clear = !req_blocked[req_head];
-    assign req_before_snp = req_before_snp_all[2*req_head + {1'b0, snp_head}];
-    assign wb_before_snp = wb_before_snp_all[2*wb_head + {1'b0, snp_head}];
+    // pick the order bits of the heads
+    wire [7:0] req_snp_heads = {{2{req_head[3]}}, {2{req_head[2]}}, {2{req_head[1]}}, {2{req_head[0]}}} & {4{snp_head}};
+    wire [3:0] wb_snp_heads = {{2{wb_head[1]}}, {2{wb_head[0]}}} & {2{snp_head}};
+
+    assign req_clear = (req_blocked & req_head) == 4'd0;
+    assign req_before_snp = (req_before_snp_all & req_snp_heads) != 8'd0;
+    assign wb_before_snp = (wb_before_snp_all & wb_snp_heads) != 4'd0;
 
 endmodule

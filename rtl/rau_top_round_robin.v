@@ -9,43 +9,36 @@ module rau_top_round_robin #(
     output wire [N-1:0] pick
 );
 
-    // order positions after previous grant
-    wire [N-1:0] after;
-
+    // The order starts after the one-hot previous grant. Request i wins
+    // when no request ranks ahead of it, or behind it for LAST. The masks
+    // of positions that rank ahead depend on previous only, so they are
+    // ready before the requests.
     genvar i;
+    genvar j;
+    genvar p;
     generate
-        for (i = 0; i < N; i = i + 1) begin : g_after
-            assign after[i] = (previous[i:0] != {(i+1){1'b0}}) & !previous[i];
-        end
-    endgenerate
+        for (i = 0; i < N; i = i + 1) begin : g_pick
+            wire [N-1:0] ahead;
 
-    wire [N-1:0] upper = request & after;
-    wire [N-1:0] lower = request & ~after;
-    wire [N-1:0] upper_pick;
-    wire [N-1:0] lower_pick;
+            for (j = 0; j < N; j = j + 1) begin : g_rank
+                wire [N-1:0] term;
 
-    // pick in both groups
-    generate
-        if (LAST == 0) begin : g_first
-            assign upper_pick[0] = upper[0];
-            assign lower_pick[0] = lower[0];
+                for (p = 0; p < N; p = p + 1) begin : g_previous
+                    localparam RANK_I = (i - p - 1 + 2 * N) % N;
+                    localparam RANK_J = (j - p - 1 + 2 * N) % N;
+                    localparam BEATS = LAST ? (RANK_J > RANK_I) : (RANK_J < RANK_I);
 
-            for (i = 1; i < N; i = i + 1) begin : g_pick
-                assign upper_pick[i] = upper[i] & (upper[i-1:0] == {i{1'b0}});
-                assign lower_pick[i] = lower[i] & (lower[i-1:0] == {i{1'b0}});
+                    if (BEATS) begin : g_term
+                        assign term[p] = previous[p];
+                    end else begin : g_none
+                        assign term[p] = 1'b0;
+                    end
+                end
+
+                assign ahead[j] = term != {N{1'b0}};
             end
 
-            assign pick = (upper != {N{1'b0}}) ? upper_pick : lower_pick;
-        end else begin : g_last
-            assign upper_pick[N-1] = upper[N-1];
-            assign lower_pick[N-1] = lower[N-1];
-
-            for (i = 0; i < N - 1; i = i + 1) begin : g_pick
-                assign upper_pick[i] = upper[i] & (upper[N-1:i+1] == {(N-1-i){1'b0}});
-                assign lower_pick[i] = lower[i] & (lower[N-1:i+1] == {(N-1-i){1'b0}});
-            end
-
-            assign pick = (lower != {N{1'b0}}) ? lower_pick : upper_pick;
+            assign pick[i] = request[i] & ((request & ahead) == {N{1'b0}});
         end
     endgenerate
 

@@ -4,15 +4,13 @@ module rau_top_rsp_merge (
     input  wire          clk,
     input  wire          rst_sync_n,
     input  wire          partner_rst_n,
+    input  wire [7:0]    slice_ready,
 
-    input  wire [7:0]    rsp_ready,
-    input  wire [7:0]    rsp_line,
-    input  wire [1791:0] rsp_beat,
-    output wire [7:0]    rsp_pop,
-
-    input  wire [7:0]    snprsp_ready,
-    input  wire [95:0]   snprsp_data,
-    output wire [7:0]    snprsp_pop,
+    input  wire [7:0]    up_valid,
+    input  wire [15:0]   up_class,
+    input  wire [1791:0] up_data,
+    output reg  [7:0]    rsp_credit,
+    output reg  [7:0]    snprsp_credit,
 
     input  wire          own_push,
     input  wire          own_error,
@@ -28,8 +26,67 @@ module rau_top_rsp_merge (
     output reg  [15:0]   host_snprsp_data
 );
 
+    localparam [3:0] KIND_RFO_DATA = 4'd1;
     localparam [3:0] KIND_CFG_DONE = 4'd3;
     localparam [3:0] KIND_ERROR = 4'd4;
+
+    // Each slice has one host response buffer and one snoop response
+    // buffer, and its up-link is captured straight into them.
+    reg  [7:0]    rsp_ready;
+    reg  [7:0]    snprsp_ready;
+    wire [7:0]    rsp_pop;
+    wire [7:0]    snprsp_pop;
+    wire [1791:0] rsp_beat;
+    wire [95:0]   snprsp_data;
+
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_buffer
+            wire        to_rsp = up_valid[k] & (up_class[2*k +: 2] == 2'd0);
+            wire        to_snprsp = up_valid[k] & (up_class[2*k +: 2] == 2'd1);
+            reg [223:0] beat;
+            reg [11:0]  snoop;
+
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    rsp_ready[k] <= 1'b0;
+                    snprsp_ready[k] <= 1'b0;
+                end else begin
+                    rsp_ready[k] <= to_rsp | (rsp_ready[k] & !rsp_pop[k]);
+                    snprsp_ready[k] <= to_snprsp | (snprsp_ready[k] & !snprsp_pop[k]);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (to_rsp)
+                    beat <= up_data[224*k +: 224];
+            end
+
+            always @(posedge clk) begin
+                if (to_snprsp)
+                    snoop <= up_data[224*k +: 12];
+            end
+
+            // Return one credit per freed buffer. The first grant follows
+            // the slice's delayed reset copy.
+            reg granted;
+
+            always @(posedge clk) begin
+                if (!slice_ready[k]) begin
+                    granted <= 1'b0;
+                    rsp_credit[k] <= 1'b0;
+                    snprsp_credit[k] <= 1'b0;
+                end else begin
+                    granted <= 1'b1;
+                    rsp_credit[k] <= rsp_pop[k] | !granted;
+                    snprsp_credit[k] <= snprsp_pop[k] | !granted;
+                end
+            end
+
+            assign rsp_beat[224*k +: 224] = beat;
+            assign snprsp_data[12*k +: 12] = snoop;
+        end
+    endgenerate
 
     // queue own responses
     reg  [1:0]  own_count;
@@ -66,7 +123,8 @@ module rau_top_rsp_merge (
     // count host response credits
     reg       rsp_credit_in;
     reg [4:0] rsp_credits;
-    wire      rsp_done;
+    reg       credit_ok;
+    wire      rsp_send;
 
     always @(posedge clk) begin
         if (!partner_rst_n)
@@ -75,19 +133,47 @@ module rau_top_rsp_merge (
             rsp_credit_in <= host_rsp_credit;
     end
 
-    // precompute the credit sum
     wire [4:0] rsp_credit_sum = rsp_credits + {4'd0, rsp_credit_in};
 
+    // Keep a registered copy of credits != 0, so the pick does not wait
+    // for the compare.
     always @(posedge clk) begin
-        if (!rst_sync_n)
+        if (!rst_sync_n) begin
             rsp_credits <= 5'd0;
-        else
-            rsp_credits <= rsp_done ? rsp_credit_sum - 5'd1 : rsp_credit_sum;
+            credit_ok <= 1'b0;
+        end else if (rsp_send) begin
+            rsp_credits <= rsp_credit_sum - 5'd1;
+            credit_ok <= rsp_credit_sum > 5'd1;
+        end else begin
+            rsp_credits <= rsp_credit_sum;
+            credit_ok <= rsp_credit_sum != 5'd0;
+        end
     end
 
-    // pick a host response
+    // A line is collected in the assembly register, whose slice is locked
+    // until the line leaves. Beats 0 and 1 need no host credit. Beat 2
+    // leaves with the assembled beats as one response.
+    reg  [7:0]   line_slice;
+    reg  [1:0]   line_beats;
+    reg  [447:0] assembly;
+    wire         line_free = line_beats == 2'd0;
+    wire         line_last = line_beats == 2'd2;
+    wire [7:0]   locked = line_free ? 8'd0 : line_slice;
+
+    // find the ready sources
+    wire [7:0] is_line;
+    wire [7:0] can_go;
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_source
+            assign is_line[k] = rsp_beat[224*k +: 4] == KIND_RFO_DATA;
+            assign can_go[k] = locked[k] ? (credit_ok | !line_last) : (is_line[k] ? line_free : credit_ok);
+        end
+    endgenerate
+
+    // pick one source round robin
     reg  [8:0] rsp_previous;
-    wire [8:0] rsp_request = {own_ready, rsp_ready};
+    wire [8:0] rsp_request = {own_ready & credit_ok, rsp_ready & can_go};
     wire [8:0] rsp_winner;
 
     rau_top_round_robin #(.N(9)) u_rsp_pick (
@@ -96,84 +182,81 @@ module rau_top_rsp_merge (
         .pick     (rsp_winner)
     );
 
-    // A line is copied one beat per cycle into the output register, with
-    // its slice held for the two beats after the first. The credit is
-    // reserved when the line starts and spent when it is complete.
-    reg  [7:0] line_slice;
-    reg  [1:0] line_beat;
-    wire       line_busy = line_beat != 2'd0;
-    wire       start = !line_busy & (rsp_credits != 5'd0) & (rsp_request != 9'd0);
-    wire       start_line = start & ((rsp_winner[7:0] & rsp_line) != 8'd0);
-    wire       start_single = start & !start_line;
+    wire any_winner = rsp_request != 9'd0;
+    wire win_locked = (rsp_winner[7:0] & locked) != 8'd0;
+    wire win_head = (rsp_winner[7:0] & is_line & ~locked) != 8'd0;
+    wire take_first = win_head;
+    wire take_second = win_locked & !line_last;
+    wire send_line = win_locked & line_last;
 
-    assign rsp_done = start_single | (line_beat == 2'd2);
-    assign own_pop = start & rsp_winner[8];
-    assign rsp_pop = line_busy ? line_slice : (start ? rsp_winner[7:0] : 8'd0);
+    assign rsp_send = any_winner & !take_first & !take_second;
+    assign own_pop = rsp_winner[8];
+    assign rsp_pop = rsp_winner[7:0];
 
     always @(posedge clk) begin
         if (!rst_sync_n)
-            rsp_previous <= 9'd0;
-        else if (start)
+            rsp_previous <= 9'h100;
+        else if (any_winner)
             rsp_previous <= rsp_winner;
     end
 
+    // step through a line
     always @(posedge clk) begin
         if (!rst_sync_n)
-            line_beat <= 2'd0;
-        else if (start_line)
-            line_beat <= 2'd1;
-        else if (line_beat == 2'd1)
-            line_beat <= 2'd2;
-        else
-            line_beat <= 2'd0;
+            line_beats <= 2'd0;
+        else if (take_first)
+            line_beats <= 2'd1;
+        else if (take_second)
+            line_beats <= 2'd2;
+        else if (send_line)
+            line_beats <= 2'd0;
     end
 
     always @(posedge clk) begin
-        if (start_line)
+        if (take_first)
             line_slice <= rsp_winner[7:0];
     end
 
-    // load output register thirds
-    wire [7:0]   source = line_busy ? line_slice : rsp_winner[7:0];
-    wire [2:0]   source_index = {|(source & 8'hf0), |(source & 8'hcc), |(source & 8'haa)};
-    wire [223:0] slice_beat;
+    // select the winning beat
+    reg     [223:0] slice_beat;
+    integer         source;
 
-    rau_top_select #(.WIDTH(224), .INDEX_BITS(3)) u_rsp_beat (
-        .in    (rsp_beat),
-        .index (source_index),
-        .out   (slice_beat)
-    );
-
-    wire [223:0] first_third = rsp_winner[8] ? own_message : slice_beat;
-
-    always @(posedge clk) begin
-        if (!rst_sync_n)
-            host_rsp_valid <= 1'b0;
-        else
-            host_rsp_valid <= rsp_done;
+    always @(*) begin
+        slice_beat = 224'd0;
+        for (source = 0; source < 8; source = source + 1)
+            slice_beat = slice_beat | (rsp_beat[224*source +: 224] & {224{rsp_winner[source]}});
     end
 
+    always @(posedge clk) begin
+        if (take_first)
+            assembly[223:0] <= slice_beat;
+    end
+
+    always @(posedge clk) begin
+        if (take_second)
+            assembly[447:224] <= slice_beat;
+    end
+
+    // load the output register
     reg [223:0] data_low;
     reg [223:0] data_middle;
     reg [127:0] data_high;
 
     always @(posedge clk) begin
-        if (start)
-            data_low <= first_third;
+        if (!rst_sync_n)
+            host_rsp_valid <= 1'b0;
+        else
+            host_rsp_valid <= rsp_send;
     end
 
     always @(posedge clk) begin
-        if (start_single)
-            data_middle <= 224'd0;
-        else if (line_beat == 2'd1)
-            data_middle <= slice_beat;
-    end
-
-    always @(posedge clk) begin
-        if (start_single)
-            data_high <= 128'd0;
-        else if (line_beat == 2'd2)
-            data_high <= slice_beat[127:0];
+        if (rsp_send) begin
+            data_low <= (assembly[223:0] & {224{send_line}})
+                      | (own_message & {224{rsp_winner[8]}})
+                      | (slice_beat & {224{!send_line}});
+            data_middle <= assembly[447:224] & {224{send_line}};
+            data_high <= slice_beat[127:0] & {128{send_line}};
+        end
     end
 
     assign host_rsp_data = {data_high, data_middle, data_low};
@@ -214,19 +297,18 @@ module rau_top_rsp_merge (
 
     always @(posedge clk) begin
         if (!rst_sync_n)
-            snprsp_previous <= 8'd0;
+            snprsp_previous <= 8'h80;
         else if (snprsp_send)
             snprsp_previous <= snprsp_winner;
     end
 
-    wire [2:0]  snprsp_index = {|(snprsp_winner & 8'hf0), |(snprsp_winner & 8'hcc), |(snprsp_winner & 8'haa)};
-    wire [11:0] snprsp_slice_data;
+    reg [11:0] snprsp_slice_data;
 
-    rau_top_select #(.WIDTH(12), .INDEX_BITS(3)) u_snprsp_data (
-        .in    (snprsp_data),
-        .index (snprsp_index),
-        .out   (snprsp_slice_data)
-    );
+    always @(*) begin
+        snprsp_slice_data = 12'd0;
+        for (source = 0; source < 8; source = source + 1)
+            snprsp_slice_data = snprsp_slice_data | (snprsp_data[12*source +: 12] & {12{snprsp_winner[source]}});
+    end
 
     always @(posedge clk) begin
         if (!rst_sync_n)
