@@ -145,7 +145,8 @@ passed on the current design.
      - serious
      - Copies and their node are kept until the host writes the line
        back. ``RECALL`` asks the host for a line when four or fewer copies
-       are free. An RFO with no free copy parks.
+       are free. An RFO with no free copy waits in the slice's request
+       buffer (parking it deadlocks, see M-1).
      - message model; bench run ``test=dr2``
    * - R2-4
      - One epoch bit accepts a stale response after two resets, and a
@@ -161,3 +162,31 @@ passed on the current design.
      - First-issue requests have their own up-link class, and beats of
        different classes interleave in both directions.
      - bench run ``test=dr4``
+   * - M-1
+     - Message model: an RFO parked for want of a line copy, with the
+       writeback that would free a copy parked behind it. Nothing moves.
+     - serious
+     - An RFO reserves its copy when it reaches the table, and with no free
+       copy it stays in the request buffer with its credit held.
+     - message model run ``messages_lines``; bench run ``test=dr2``
+   * - M-2
+     - Pipeline model: a snoop held on an entry that frees in the same
+       cycle is never answered.
+     - serious
+     - An entry advances or frees only as a table event, taken after
+       writebacks and before requests.
+     - pipeline model run ``pipeline_table``; bench run ``test=hazards``
+   * - M-3
+     - Pipeline model: a request appended to an entry that frees in the
+       same cycle is lost.
+     - serious
+     - As M-2.
+     - pipeline model run ``pipeline_table``; bench run ``test=hazards``
+   * - M-4
+     - Pipeline model: a miss queued behind an RFO that waits for a copy,
+       or behind other messages for the table, leaves after more than 10
+       cycles.
+     - minor
+     - The bound's conditions name a free copy for an RFO and no earlier
+       message waiting for the slice's table.
+     - pipeline model run ``pipeline_one_entry``; bench run ``test=dr4``

@@ -137,7 +137,9 @@ Reset
 
 ``rst_n`` is a link reset. While it is low, the unit and both partners
 clear their channel state and drop every message in flight, in both
-directions. Credits start at zero on both sides.
+directions. Credits start at zero on both sides. A reset also disables
+every window and frees every line copy, so the host drops the lines that
+it holds and sends configuration packets before any atomic or RFO.
 
 Number the rising edges from the first edge at which ``rst_n`` is sampled
 high as edge 0, and call the cycle that follows edge ``n`` cycle ``n``.
@@ -368,7 +370,8 @@ Host response
      - ``RECALL``
      - the unit asks the host to write the line back soon; ``tag`` is zero
 
-Responses come back in any order. The tag identifies them.
+Responses come back in any order. The tag identifies them, so a tag
+must not be in use on ``host_req`` and ``host_wb`` at the same time.
 
 Scale-up request
 ----------------
@@ -548,7 +551,7 @@ of different classes may interleave. Beats of one class arrive in order.
      - first-issue request
      - one ``su_req`` half in bits 223:0 (bits 319:224 are zero)
      - 1
-     - 1
+     - 2
    * - 3
      - other scale-up request
      - a half in bits 223:0, or the whole ``WRITE`` flit
@@ -563,8 +566,10 @@ on the wait list or parked use class 3.
 Each receiver grants its initial credits once its reset has ended: the
 slice grants its down-link credits as pulses from cycle 4 (one class bit
 per beat buffer, one pulse a cycle on each class), and the top grants a
-slice its up-link credits in cycle 4, one pulse on each class, from a copy
-of the slice's reset that is delayed by the same two cycles.
+slice its up-link credits from cycle 4, one pulse a cycle on each class,
+from a copy of the slice's reset that is delayed by the same two cycles.
+Class 2 has two buffers, so that two misses of one slice on consecutive
+cycles both leave within the miss bound.
 
 A remote response never waits behind any other class, and the slice takes
 every remote response into its entry in one step, without waiting for
@@ -576,7 +581,7 @@ Slice behaviour
 Pending table
 ~~~~~~~~~~~~~
 
-The table has ``ENTRIES`` entries (default 40, range 24 to 48). An entry
+The table has ``ENTRIES`` entries (default 35, range 24 to 48). An entry
 holds one line address and the operations on it. At most one operation
 per line is active at a time, and every other operation on the line
 waits on the line's wait list in arrival order.
@@ -587,8 +592,8 @@ and is matched against every entry in the cycle in which it arrives:
 - a hit appends it to the entry's wait list;
 - a miss allocates the lowest free entry, and the operation becomes
   active at once and sends its first-issue request;
-- a miss with no free entry, or an RFO with no free line copy, parks the
-  request in its slot. Parked requests form one queue in arrival order.
+- a miss with no free entry parks the request in its slot. Parked
+  requests form one queue in arrival order.
 
 While any request is parked, every new arrival parks behind it, hit or
 miss. When an entry frees, the oldest parked request is matched again: a
@@ -614,7 +619,12 @@ Operations
   limit.
 - An operation keeps the ``node`` and ``native`` mask that arrived with
   it through every step and retry.
-- An RFO reserves a free line copy when it allocates, sends ``READ``,
+- An RFO reserves a free line copy when it reaches the table, whether it
+  hits, misses or parks. When no copy is free it stays in the slice's
+  request buffer with its credit held, so ``host_req`` stops until a
+  writeback frees a copy. (Parking it instead deadlocks: the writeback
+  that would free the copy parks behind it.) When the RFO is active it
+  sends ``READ``,
   writes the returned line into its copy, and sends ``RFO_DATA``. The entry
   frees when the line leaves for the host. The copy, with its line
   address and node, stays until the host writes the line back.
@@ -640,6 +650,13 @@ that finds the queue full waits in the slice's snoop buffer.
 
 Arrival order inside the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry advances to its next waiting operation, or frees, only as an
+event of the table, taken after writebacks and before requests. A snoop
+or a request that arrives in the cycle in which its line's entry frees
+therefore sees the entry either still valid (and is held or appended) or
+already free, never half way. A message arrives when its last beat is
+captured. First-issue requests leave a slice in allocation order.
 
 The table takes one message per cycle, in this order of priority: remote
 response, snoop, writeback, request, oldest parked request. When a snoop
@@ -669,7 +686,9 @@ Top behaviour
   ``CFG_DONE`` and ``ERROR`` responses, in round-robin order.
 - A request that misses in its slice's table leaves on ``su_req`` within
   10 cycles of the cycle in which it is valid on ``host_req``, when its
-  slice has a free entry and a free slot, nothing is parked in that slice,
+  slice has a free entry and a free slot (and a free line copy, for an
+  RFO), nothing is parked in that slice, no earlier message waits for that
+  slice's table or in the top for that slice's down-link,
   the down-link to its slice has a request credit, and ``su_req`` has a
   credit.
 

@@ -217,7 +217,10 @@ The model starts with every credit granted and every slice clock running,
 so it covers neither reset nor clock gating and ``idle_req``. A message
 that frees several beats returns their credits together rather than one
 pulse a cycle. An RFO frees its entry when the slice takes the line, not
-when the last beat leaves for the host. The host and the remote side
+when the last beat leaves for the host. The top's up-link buffers for
+host responses and other scale-up requests hold three beats in the model
+and one in the RTL, which sends a line beat by beat as credits return, so
+lines move faster in the model. The host and the remote side
 accept every response at once and never hold back credits. The figures
 above are therefore an estimate of what the RTL will reach, and the
 workload run of the testbench measures the real one.

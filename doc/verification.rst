@@ -220,10 +220,14 @@ the findings are those of the design review.
        holds 50 lines of slice 3 while atomics flow, and reads 14 more
        while it answers ``RECALL`` only after 400 cycles. ``RECALL`` may
        come only with at least 60 copies in use and only once for a held
-       line. An RFO sent with every copy in use must park in its slot, so
-       requests to other slices sent behind it must still be answered
-       within N + 100 cycles. Forty more RFOs follow with prompt answers
-       to ``RECALL``.
+       line. An RFO sent with every copy in use waits in the slice's
+       request buffer and stops ``host_req`` until a writeback of a
+       recalled line frees a copy, so requests to other slices sent behind
+       it must be answered within the host's ``RECALL`` delay plus N + 200
+       cycles. The first version of this run required the RFO to park,
+       which the message model showed to deadlock behind the writeback
+       that frees the copy. Forty more RFOs follow with prompt answers to
+       ``RECALL``.
      - full pending table, writeback after an RFO
      - DR-2, R2-2, R2-3
    * - ``dr4``

@@ -1,6 +1,6 @@
 // Remote atomic slice
 module rau_slice #(
-    parameter ENTRIES = 40
+    parameter ENTRIES = 35
 ) (
     input clk,
     input rst_n,
@@ -18,7 +18,7 @@ module rau_slice #(
     output idle_req
 );
 
-    // Scan chains are stitched after synthesis
+    // Tie scan_out low until scan insertion
     assign scan_out = 4'b0;
 
     // Register the reset once more inside the slice

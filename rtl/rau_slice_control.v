@@ -1,6 +1,6 @@
 // Slice control
 module rau_slice_control #(
-    parameter ENTRIES = 40
+    parameter ENTRIES = 35
 ) (
     input clk,
     input reset_n,
@@ -71,7 +71,7 @@ module rau_slice_control #(
     localparam [2:0] NEXT = 3'd3;
     localparam [2:0] BUSY = 3'd4;
 
-    // Slot word: the request as it arrived, plus its progress
+    // Pack a slot word
     function [255:0] slot_word;
         input [3:0] opcode;
         input size;
@@ -90,7 +90,7 @@ module rau_slice_control #(
         end
     endfunction
 
-    // Slice number of a line, as the top's hash
+    // Fold a line into its slice number
     function [2:0] slice_of;
         input [41:0] line;
         integer group;
@@ -101,7 +101,7 @@ module rau_slice_control #(
         end
     endfunction
 
-    // Scale-up request half
+    // Pack a scale-up half
     function [207:0] remote_half;
         input [3:0] opcode;
         input size;
@@ -115,7 +115,7 @@ module rau_slice_control #(
         end
     endfunction
 
-    // Request fields, with the reserved bits 7:5 already dropped
+    // Split the request, whose bits 7:5 are already dropped
     wire [3:0] request_opcode = request_data[3:0];
     wire request_size = request_data[4];
     wire [9:0] request_tag = request_data[14:5];
@@ -126,7 +126,7 @@ module rau_slice_control #(
     wire [8:0] request_native_mask = request_data[207:199];
     wire [41:0] request_line = request_address[45:4];
 
-    // CAS is always native, RFO and reserved codes never are
+    // Decode native, RFO and reserved opcodes
     wire [15:0] native_table = {6'b0, 1'b1, request_native_mask};
     wire request_native = native_table[request_opcode];
     wire request_rfo = request_opcode == OP_READ;
@@ -141,11 +141,20 @@ module rau_slice_control #(
     reg writeback_stage2_q;
     reg [5:0] writeback_slot_q;
     reg [5:0] writeback_copy_q;
+    reg [9:0] writeback_node_q;
     reg park_read_q;
     reg park_match_q;
     reg [41:0] park_line_q;
     reg advance_stage_q;
+    reg advance_link_q;
     reg [5:0] advance_entry_q;
+    reg [5:0] advance_link_entry_q;
+    reg reply_pick_valid_q;
+    reg [5:0] reply_pick_entry_q;
+    reg [5:0] reply_pick_slot_q;
+    reg issue_pick_valid_q;
+    reg [5:0] issue_pick_entry_q;
+    reg [5:0] issue_pick_slot_q;
     reg send1_q;
     reg send1_reply_q;
     reg [5:0] send1_entry_q;
@@ -187,10 +196,9 @@ module rau_slice_control #(
     wire copy_hit_held;
     wire copy_free_any;
     wire [5:0] copy_free_index;
-    wire [41:0] copy_read_line;
-    wire [9:0] copy_read_node;
+    wire [9:0] copy_hit_node;
     wire recall_want;
-    wire [5:0] recall_index;
+    wire [41:0] recall_line;
     wire [511:0] copy_read_data;
     wire hold_full;
     wire hold_empty;
@@ -198,25 +206,40 @@ module rau_slice_control #(
     wire [9:0] hold_answer_tag;
     wire [63:0] alu_result;
 
-    // Resources taken by stages already under way
+    // Find resources held by stages under way
     wire table_free = !park_read_q && !park_match_q;
     wire store_busy_now = (response_stage_q && !response_stage_line_q) || writeback_stage2_q;
     wire store_busy_next = writeback_stage1_q;
     wire copy_busy_next = writeback_stage1_q;
 
-    // Event readiness
+    // Check which events can run
     wire response_ready = table_free && response_valid && !response_stage_q &&
                           !store_busy_now && !store_busy_next && !copy_busy_next;
     wire snoop_ready = table_free && snoop_valid && !hold_full && !miss_snoop_valid_q;
     wire writeback_ready = table_free && writeback_valid && !writeback_stage1_q &&
                            !writeback_stage2_q && !notice_busy && slot_available;
     wire advance_ready = table_free && next_any;
-    wire request_ready = table_free && request_valid && !store_busy_now && slot_available &&
-                         issue_ready && (!request_rfo || copy_free_any) &&
+
+    // Start sends from picks registered a cycle earlier. An entry leaves
+    // ISSUE or REPLY only through the send path, so a registered pick is
+    // still due when it is used. Sends come after remote responses and
+    // writebacks and ahead of requests and parked re-matches, which keeps the
+    // event priority off the SRAM enables.
+    wire reply_in_flight = (send1_q && send1_reply_q) || (send2_q && send2_reply_q);
+    wire remote_in_flight = (send1_q && !send1_reply_q) || (send2_q && !send2_reply_q);
+    wire reply_start = reply_pick_valid_q && !reply_busy && !reply_in_flight;
+    wire issue_start = issue_pick_valid_q && !remote_busy && !remote_in_flight;
+    wire send_start = (reply_start || issue_start) && !store_busy_now && !copy_busy_next &&
+                      !response_ready && !writeback_ready;
+
+    // Let requests and parked re-matches use the slot SRAM after the send path
+    wire request_ready = table_free && request_valid && !store_busy_now && !send_start &&
+                         slot_available && issue_ready && (!request_rfo || copy_free_any) &&
                          (!(request_rfo || request_reserved) || !notice_busy);
 
-    // A parked writeback's slot is only written in its second stage
-    wire park_ready = table_free && park_any && retry_due_q && !store_busy_now &&
+    // Hold parked re-matches while a writeback merges, because a parked
+    // writeback's slot is written only in its second merge cycle.
+    wire park_ready = table_free && park_any && retry_due_q && !store_busy_now && !send_start &&
                       !writeback_stage1_q;
 
     // Take one event, in priority order
@@ -234,19 +257,19 @@ module rau_slice_control #(
                              snoop_ready ? snoop_line :
                              writeback_ready ? writeback_line : request_line;
 
-    // Request outcome
+    // Decide the request's outcome
     wire request_error = request_reserved || (request_rfo && copy_hit);
     wire request_parks = !request_error && (park_any || (!match_hit && !free_any));
     wire request_appends = !request_error && !request_parks && match_hit;
     wire request_allocates = !request_error && !request_parks && !match_hit;
 
-    // Writeback outcome
+    // Decide the writeback's outcome
     wire writeback_error = !copy_hit_held;
     wire writeback_parks = !writeback_error && (park_any || (!match_hit && !free_any));
     wire writeback_appends = !writeback_error && !writeback_parks && match_hit;
     wire writeback_allocates = !writeback_error && !writeback_parks && !match_hit;
 
-    // Parked request outcome
+    // Decide the parked request's outcome
     wire park_stays = !match_hit && !free_any;
     wire park_allocates = !match_hit && free_any;
 
@@ -256,11 +279,11 @@ module rau_slice_control #(
     wire new_parks = (take_request && request_parks) || (take_writeback && writeback_parks);
     wire error_notice = (take_request && request_error) || (take_writeback && writeback_error);
 
-    // Response event
+    // Look up the response's entry
     wire response_write_ack = response_opcode == OP_WRITE;
     wire response_read = take_response && lookup_waiting && !response_write_ack;
 
-    // Slot fields as read
+    // Split the slot word read
     wire slot_size = store_read[4];
     wire [63:0] slot_value = store_read[188:125];
     wire [1:0] slot_kind = store_read[200:199];
@@ -278,19 +301,10 @@ module rau_slice_control #(
     wire [255:0] response_word = {store_read[255:203], 1'b1, store_read[201:189], returned_value,
                                   store_read[124:0]};
 
-    // Send path start
-    wire reply_in_flight = (send1_q && send1_reply_q) || (send2_q && send2_reply_q);
-    wire remote_in_flight = (send1_q && !send1_reply_q) || (send2_q && !send2_reply_q);
-    wire reply_start = reply_any && !reply_busy && !reply_in_flight;
-    wire issue_start = issue_any && !remote_busy && !remote_in_flight;
-    wire table_uses_store = take_response || take_request || take_park;
-    wire table_uses_copy_next = take_response || take_writeback;
-    wire send_start = (reply_start || issue_start) && !store_busy_now && !table_uses_store &&
-                      !copy_busy_next && !table_uses_copy_next;
-    wire [5:0] send_entry = reply_start ? reply_index : issue_index;
-    wire [5:0] send_slot = reply_start ? reply_head : issue_head;
+    wire [5:0] send_entry = reply_start ? reply_pick_entry_q : issue_pick_entry_q;
+    wire [5:0] send_slot = reply_start ? reply_pick_slot_q : issue_pick_slot_q;
 
-    // Operand store port
+    // Share the operand store port
     wire store_request_write = take_request;
     wire store_access = take_request || response_store || writeback_stage2_q || response_read ||
                         take_park || send_start;
@@ -316,7 +330,7 @@ module rau_slice_control #(
                                           request_node, request_rfo ? SLOT_RFO : SLOT_ATOMIC,
                                           request_native, copy_free_index, 8'b0);
     wire [255:0] writeback_word = slot_word(4'd0, 1'b0, writeback_tag, {writeback_line, 4'b0},
-                                            64'b0, 64'b0, copy_read_node, SLOT_WRITEBACK, 1'b0,
+                                            64'b0, 64'b0, writeback_node_q, SLOT_WRITEBACK, 1'b0,
                                             writeback_copy_q, changed);
     wire [255:0] store_write_data = store_request_write ? request_word :
                                     writeback_stage2_q ? writeback_word : response_word;
@@ -336,23 +350,27 @@ module rau_slice_control #(
         .allocate_slot  (allocate_slot)
     );
 
-    // Pending table
+    // Update the pending table
     wire [5:0] event_slot = park_match_q ? park_head : allocate_slot;
     wire table_allocates = new_allocates || (park_match_q && park_allocates);
     wire table_appends = new_appends || (park_match_q && match_hit);
 
-    wire [3:0] state_write;
-    wire [23:0] state_index;
-    wire [11:0] state_value;
+    wire [4:0] state_write;
+    wire [29:0] state_index;
+    wire [14:0] state_value;
 
     assign state_write[0] = (take_response && lookup_waiting && response_write_ack) ||
                             (take_advance && !next_last);
     assign state_index[5:0] = take_response ? response_entry : next_index;
     assign state_value[2:0] = take_response ? REPLY : BUSY;
 
-    assign state_write[1] = response_stage_q || advance_stage_q;
-    assign state_index[11:6] = response_stage_q ? response_stage_entry_q : advance_entry_q;
-    assign state_value[5:3] = response_stage_q ? response_state : ISSUE;
+    assign state_write[1] = response_stage_q;
+    assign state_index[11:6] = response_stage_entry_q;
+    assign state_value[5:3] = response_state;
+
+    assign state_write[4] = advance_link_q;
+    assign state_index[29:24] = advance_link_entry_q;
+    assign state_value[14:12] = ISSUE;
 
     assign state_write[2] = send_start;
     assign state_index[17:12] = send_entry;
@@ -376,8 +394,8 @@ module rau_slice_control #(
         .append_slot    (event_slot),
         .retire         (take_advance && next_last),
         .retire_index   (next_index),
-        .head_write     (advance_stage_q),
-        .head_index     (advance_entry_q),
+        .head_write     (advance_link_q),
+        .head_index     (advance_link_entry_q),
         .head_slot      (link_out),
         .state_write    (state_write),
         .state_index    (state_index),
@@ -398,7 +416,7 @@ module rau_slice_control #(
         .any_valid      (any_valid)
     );
 
-    // Wait list and park queue
+    // Link slots and park requests
     rau_slice_wait_list u_wait_list (
         .clk            (clk),
         .reset_n        (reset_n),
@@ -416,7 +434,7 @@ module rau_slice_control #(
         .park_head      (park_head)
     );
 
-    // Line copies
+    // Share the copy port
     wire send_fetch = send1_q && (send1_reply_q ? slot_kind == SLOT_RFO : slot_kind == SLOT_WRITEBACK);
     wire copy_fill = response_stage_q && response_stage_line_q;
     wire copy_access = copy_fill || send_fetch || writeback_stage1_q || writeback_stage2_q;
@@ -424,11 +442,10 @@ module rau_slice_control #(
     wire [5:0] copy_index = (copy_fill || send_fetch) ? slot_copy : writeback_copy_q;
     wire [511:0] copy_write_data = copy_fill ? response_data : writeback_data;
 
-    // Recall only while no event may raise an error and the copy read port is free
-    wire recall_take = recall_want && !notice_busy && !take_request && !take_writeback &&
-                       !writeback_stage2_q;
+    // Recall only while no event may raise an error
+    wire recall_take = recall_want && !notice_busy && !take_request && !take_writeback;
 
-    // Send path fields
+    // Split the registered slot word
     wire [3:0] send_opcode = send2_slot_q[3:0];
     wire send_size = send2_slot_q[4];
     wire [9:0] send_tag = send2_slot_q[14:5];
@@ -461,11 +478,9 @@ module rau_slice_control #(
         .held_index    (send_copy),
         .release_copy  (send2_q && send2_reply_q && send_writeback),
         .release_index (send_copy),
-        .read_index    (writeback_stage2_q ? writeback_copy_q : recall_index),
-        .read_line     (copy_read_line),
-        .read_node     (copy_read_node),
+        .hit_node      (copy_hit_node),
         .recall_want   (recall_want),
-        .recall_index  (recall_index),
+        .recall_line   (recall_line),
         .mark_recalled (recall_take),
         .access        (copy_access),
         .write         (copy_write),
@@ -474,7 +489,7 @@ module rau_slice_control #(
         .read_data     (copy_read_data)
     );
 
-    // Snoops held behind pending operations
+    // Hold snoops behind pending operations
     rau_slice_snoop_hold u_snoop_hold (
         .clk           (clk),
         .reset_n       (reset_n),
@@ -490,7 +505,7 @@ module rau_slice_control #(
         .answer_taken  (snoop_answer_taken && !miss_snoop_valid_q)
     );
 
-    // Loop step value
+    // Compute the loop step value
     rau_slice_alu u_alu (
         .opcode  (send_opcode),
         .size    (send_size),
@@ -499,7 +514,7 @@ module rau_slice_control #(
         .result  (alu_result)
     );
 
-    // Stage registers
+    // Advance the stages
     always @(posedge clk) begin
         if (!reset_n) begin
             response_stage_q <= 1'b0;
@@ -508,6 +523,9 @@ module rau_slice_control #(
             park_read_q <= 1'b0;
             park_match_q <= 1'b0;
             advance_stage_q <= 1'b0;
+            advance_link_q <= 1'b0;
+            reply_pick_valid_q <= 1'b0;
+            issue_pick_valid_q <= 1'b0;
             send1_q <= 1'b0;
             send2_q <= 1'b0;
         end else begin
@@ -517,6 +535,9 @@ module rau_slice_control #(
             park_read_q <= take_park;
             park_match_q <= park_read_q;
             advance_stage_q <= take_advance && !next_last;
+            advance_link_q <= advance_stage_q;
+            reply_pick_valid_q <= reply_any && !(send_start && reply_start);
+            issue_pick_valid_q <= issue_any && !(send_start && !reply_start);
             send1_q <= send_start;
             send2_q <= send1_q;
         end
@@ -534,6 +555,7 @@ module rau_slice_control #(
         if (take_writeback) begin
             writeback_slot_q <= allocate_slot;
             writeback_copy_q <= copy_hit_index;
+            writeback_node_q <= copy_hit_node;
         end
     end
 
@@ -545,6 +567,25 @@ module rau_slice_control #(
     always @(posedge clk) begin
         if (take_advance)
             advance_entry_q <= next_index;
+    end
+
+    always @(posedge clk) begin
+        if (advance_stage_q)
+            advance_link_entry_q <= advance_entry_q;
+    end
+
+    always @(posedge clk) begin
+        if (reply_any) begin
+            reply_pick_entry_q <= reply_index;
+            reply_pick_slot_q <= reply_head;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue_any) begin
+            issue_pick_entry_q <= issue_index;
+            issue_pick_slot_q <= issue_head;
+        end
     end
 
     always @(posedge clk) begin
@@ -590,14 +631,14 @@ module rau_slice_control #(
             retry_due_q <= 1'b0;
     end
 
-    // Pops back to the receive buffers
+    // Pop the receive buffers
     assign request_pop = take_request;
     assign snoop_pop = take_snoop;
     assign writeback_pop = (take_writeback && writeback_error) || writeback_stage2_q;
     assign response_pop = (take_response && !(lookup_waiting && !response_write_ack)) ||
                           response_stage_q;
 
-    // First issue on class 2
+    // Form the first issue for class 2
     wire [2:0] request_slice = slice_of(request_line);
 
     assign issue_load = take_request && request_allocates;
@@ -608,13 +649,13 @@ module rau_slice_control #(
                                     request_native ? request_operand : 64'b0,
                                     request_native ? request_compare : 64'b0);
 
-    // Errors and recalls on class 0
+    // Form errors and recalls for class 0
     assign notice_load = error_notice || recall_take;
     assign notice_data = (take_request || take_writeback) ?
                          {42'b0, take_request ? request_tag : writeback_tag, 4'b0, KIND_ERROR} :
-                         {copy_read_line, 10'b0, 4'b0, KIND_RECALL};
+                         {recall_line, 10'b0, 4'b0, KIND_RECALL};
 
-    // Host replies
+    // Form host replies
     wire [41:0] reply_line_field = send_kind == SLOT_ATOMIC ? 42'b0 : send_line;
     wire [511:0] reply_payload = send_rfo ? copy_read_data :
                                  send_writeback ? 512'b0 : {448'b0, send_value};
@@ -624,7 +665,7 @@ module rau_slice_control #(
     assign reply_line = send_rfo;
     assign reply_data = {reply_payload, 4'b0, reply_line_field, send_tag, 4'b0, reply_kind};
 
-    // Scale-up requests on class 3
+    // Form scale-up requests for class 3
     wire [8:0] send_remote_tag = {slice_of(send_line), send2_entry_q};
     wire [3:0] send_remote_opcode = send_rfo ? OP_READ : send_native ? send_opcode : OP_CAS;
     wire [63:0] send_remote_operand = send_native ? send_operand : send_step ? alu_result : 64'b0;
@@ -645,7 +686,7 @@ module rau_slice_control #(
     assign state_index[23:18] = send2_entry_q;
     assign state_value[11:9] = send2_reply_q ? NEXT : writeback_unchanged ? REPLY : WAIT;
 
-    // Idle request
+    // Raise idle_req when nothing is left
     always @(posedge clk) begin
         if (!reset_n)
             idle_req <= 1'b0;
@@ -653,7 +694,7 @@ module rau_slice_control #(
             idle_req <= !any_valid && !park_any && hold_empty && rx_empty && tx_idle &&
                         !miss_snoop_valid_q && !response_stage_q && !writeback_stage1_q &&
                         !writeback_stage2_q && !park_read_q && !park_match_q &&
-                        !advance_stage_q && !send1_q && !send2_q && !recall_want;
+                        !advance_stage_q && !advance_link_q && !send1_q && !send2_q && !recall_want;
     end
 
 endmodule

@@ -5,7 +5,7 @@ module rau_slice_line_buffer (
 
     input [41:0] lookup_line,
     output hit,
-    output reg [5:0] hit_index,
+    output [5:0] hit_index,
     output hit_held,
     output free_any,
     output [5:0] free_index,
@@ -18,12 +18,10 @@ module rau_slice_line_buffer (
     input release_copy,
     input [5:0] release_index,
 
-    input [5:0] read_index,
-    output [41:0] read_line,
-    output [9:0] read_node,
+    output reg [9:0] hit_node,
 
     output recall_want,
-    output [5:0] recall_index,
+    output reg [41:0] recall_line,
     input mark_recalled,
 
     input access,
@@ -49,20 +47,30 @@ module rau_slice_line_buffer (
 
     // Pick the lowest free copy
     rau_slice_priority #(
-        .WIDTH       (64),
-        .INDEX_WIDTH (6)
+        .WIDTH  (64),
+        .LEVELS (6)
     ) u_free_pick (
         .request (free),
         .any     (free_any),
-        .grant   (free_grant),
+        .grant   (free_grant)
+    );
+
+    rau_slice_encode #(
+        .WIDTH       (64),
+        .INDEX_WIDTH (6)
+    ) u_free_index (
+        .one_hot (free_grant),
         .index   (free_index)
     );
 
-    // Copies
+    // Decode the update ports once for all copies
+    wire [63:0] held_select = {63'b0, mark_held} << held_index;
+    wire [63:0] release_select = {63'b0, release_copy} << release_index;
+
+    // Keep each copy's state, line and node
     genvar copy;
     generate
         for (copy = 0; copy < 64; copy = copy + 1) begin : line_copy
-            localparam [5:0] INDEX = copy;
             reg [1:0] state_q;
             reg recalled_q;
             reg [41:0] line_q;
@@ -77,9 +85,9 @@ module rau_slice_line_buffer (
                     state_q <= RESERVED;
                 else if (mark_writing && hits[copy])
                     state_q <= WRITING;
-                else if (mark_held && held_index == INDEX)
+                else if (held_select[copy])
                     state_q <= HELD;
-                else if (release_copy && release_index == INDEX)
+                else if (release_select[copy])
                     state_q <= FREE;
             end
 
@@ -111,11 +119,19 @@ module rau_slice_line_buffer (
     // Encode the hit, at most one copy holds a line
     integer position;
 
+    rau_slice_encode #(
+        .WIDTH       (64),
+        .INDEX_WIDTH (6)
+    ) u_hit_index (
+        .one_hot (hits),
+        .index   (hit_index)
+    );
+
     always @(*) begin
-        hit_index = 6'd0;
+        hit_node = 10'd0;
         for (position = 0; position < 64; position = position + 1)
             if (hits[position])
-                hit_index = hit_index | position[5:0];
+                hit_node = hit_node | node_flat[position*10 +: 10];
     end
 
     assign hit = |hits;
@@ -133,24 +149,27 @@ module rau_slice_line_buffer (
 
     // Recall held copies in index order while four or fewer are free
     wire recall_any;
+    integer candidate;
 
     rau_slice_priority #(
-        .WIDTH       (64),
-        .INDEX_WIDTH (6)
+        .WIDTH  (64),
+        .LEVELS (6)
     ) u_recall_pick (
         .request (recallable),
         .any     (recall_any),
-        .grant   (recall_grant),
-        .index   (recall_index)
+        .grant   (recall_grant)
     );
 
     assign recall_want = recall_any && free_count_q <= 7'd4;
 
-    // Read one copy's line and node
-    assign read_line = line_flat[read_index*42 +: 42];
-    assign read_node = node_flat[read_index*10 +: 10];
+    always @(*) begin
+        recall_line = 42'd0;
+        for (candidate = 0; candidate < 64; candidate = candidate + 1)
+            if (recall_grant[candidate])
+                recall_line = recall_line | line_flat[candidate*42 +: 42];
+    end
 
-    // Words 0 to 3 in the low SRAM, 4 to 7 in the high one
+    // Store words 0 to 3 in the low SRAM and 4 to 7 in the high one
     rau_sram_64x256 u_low_sram (
         .clk        (clk),
         .enable     (access),

@@ -59,9 +59,9 @@ module rau_slice_link_rx (
     wire snoop_beat = beat_valid_q && beat_class_q == 2'd2;
     wire response_beat = beat_valid_q && beat_class_q == 2'd3;
 
-    // Request buffer, without the reserved bits 7:5
-    // The table may take a request straight from the capture register when
-    // the buffer is empty, which keeps the miss path at one cycle here.
+    // Buffer requests without the reserved bits 7:5. Let the table take a
+    // request straight from the capture register when the buffer is empty,
+    // which keeps the miss path at one cycle here.
     wire [207:0] request_beat_data = {beat_data_q[210:8], beat_data_q[4:0]};
     reg [207:0] request_first_q;
     reg [207:0] request_second_q;
@@ -101,7 +101,7 @@ module rau_slice_link_rx (
         end
     end
 
-    // Writeback buffer, one message of three beats
+    // Collect one three-beat writeback
     reg [211:0] writeback_first_q;
     reg [223:0] writeback_second_q;
     reg [127:0] writeback_third_q;
@@ -136,7 +136,7 @@ module rau_slice_link_rx (
     assign writeback_tag = writeback_first_q[51:42];
     assign writeback_data = {writeback_third_q, writeback_second_q, writeback_first_q[211:52]};
 
-    // Snoop buffer
+    // Buffer snoops
     reg [51:0] snoop_first_q;
     reg [51:0] snoop_second_q;
     reg snoop_read_q;
@@ -173,7 +173,7 @@ module rau_slice_link_rx (
     assign snoop_line = snoop_head[41:0];
     assign snoop_tag = snoop_head[51:42];
 
-    // Response buffer, four beats in a ring
+    // Ring four response beats
     reg [1:0] response_read_q;
     reg [1:0] response_write_q;
     reg [2:0] response_count_q;
@@ -196,10 +196,47 @@ module rau_slice_link_rx (
 
     wire [1:0] response_second = response_read_q + 2'd1;
     wire [1:0] response_third = response_read_q + 2'd2;
-    wire [9:0] response_header = response_ring[response_read_q*224 +: 10];
-    wire [159:0] response_head = response_ring[response_read_q*224+64 +: 160];
-    wire [223:0] response_middle = response_ring[response_second*224 +: 224];
-    wire [127:0] response_tail = response_ring[response_third*224 +: 128];
+    wire [4*170-1:0] response_heads;
+    wire [4*128-1:0] response_tails;
+    wire [9:0] response_header;
+    wire [159:0] response_head;
+    wire [223:0] response_middle;
+    wire [127:0] response_tail;
+
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : response_part
+            assign response_heads[position*170 +: 170] = {response_ring[position*224+64 +: 160],
+                                                          response_ring[position*224 +: 10]};
+            assign response_tails[position*128 +: 128] = response_ring[position*224 +: 128];
+        end
+    endgenerate
+
+    rau_slice_select #(
+        .WIDTH       (170),
+        .INDEX_WIDTH (2)
+    ) u_head_select (
+        .words (response_heads),
+        .index (response_read_q),
+        .word  ({response_head, response_header})
+    );
+
+    rau_slice_select #(
+        .WIDTH       (224),
+        .INDEX_WIDTH (2)
+    ) u_middle_select (
+        .words (response_ring),
+        .index (response_second),
+        .word  (response_middle)
+    );
+
+    rau_slice_select #(
+        .WIDTH       (128),
+        .INDEX_WIDTH (2)
+    ) u_tail_select (
+        .words (response_tails),
+        .index (response_third),
+        .word  (response_tail)
+    );
 
     wire response_line = response_header[3:0] == OP_READ;
     wire [2:0] response_length = response_line ? 3'd3 : 3'd1;

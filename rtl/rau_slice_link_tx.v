@@ -77,8 +77,9 @@ module rau_slice_link_tx (
     wire send_remote = shared_free && remote_ready && (!host_ready || remote_turn_q);
     wire send_any = send_snoop || send_issue || send_host || send_remote;
 
-    // A reply that has started keeps class 0 until its last beat
-    wire host_reply = reply_valid_q && (reply_beat_q != 2'd0 || !notice_valid_q);
+    // Send a waiting reply ahead of any notice, so that a recall never overtakes
+    // the data of its own line
+    wire host_reply = reply_valid_q;
     wire reply_last = !reply_line_q || reply_beat_q == 2'd2;
     wire remote_last = !remote_line_q || remote_beat_q == 2'd2;
 
@@ -214,7 +215,7 @@ module rau_slice_link_tx (
 
     // Idle once every message is out and every credit is back
     assign idle = !issue_valid_q && !notice_valid_q && !reply_valid_q && !remote_valid_q &&
-                  host_credits_q == 2'd3 && snoop_credits_q && issue_credits_q == 2'd2 &&
-                  remote_credits_q == 2'd3 && credit_q == 4'b0;
+                  host_credits_q == 2'd1 && snoop_credits_q && issue_credits_q == 2'd2 &&
+                  remote_credits_q == 2'd1 && credit_q == 4'b0;
 
 endmodule

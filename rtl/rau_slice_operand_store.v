@@ -21,12 +21,19 @@ module rau_slice_operand_store (
 
     // Pick the lowest free slot
     rau_slice_priority #(
-        .WIDTH       (64),
-        .INDEX_WIDTH (6)
+        .WIDTH  (64),
+        .LEVELS (6)
     ) u_slot_pick (
         .request (free_q),
         .any     (slot_available),
-        .grant   (free_grant),
+        .grant   (free_grant)
+    );
+
+    rau_slice_encode #(
+        .WIDTH       (64),
+        .INDEX_WIDTH (6)
+    ) u_slot_index (
+        .one_hot (free_grant),
         .index   (allocate_slot)
     );
 

@@ -1,13 +1,13 @@
 // Slice pending table
 module rau_slice_pending #(
-    parameter ENTRIES = 40
+    parameter ENTRIES = 35
 ) (
     input clk,
     input reset_n,
 
     input [41:0] match_line,
     output match_hit,
-    output reg [5:0] match_index,
+    output [5:0] match_index,
     output reg [5:0] match_tail,
     output free_any,
     output [5:0] free_index,
@@ -22,9 +22,9 @@ module rau_slice_pending #(
     input head_write,
     input [5:0] head_index,
     input [5:0] head_slot,
-    input [3:0] state_write,
-    input [23:0] state_index,
-    input [11:0] state_value,
+    input [4:0] state_write,
+    input [29:0] state_index,
+    input [14:0] state_value,
 
     input [5:0] lookup_index,
     output lookup_waiting,
@@ -65,20 +65,35 @@ module rau_slice_pending #(
 
     // Pick the lowest free entry
     rau_slice_priority #(
-        .WIDTH       (ENTRIES),
-        .INDEX_WIDTH (6)
+        .WIDTH  (ENTRIES),
+        .LEVELS (6)
     ) u_free_pick (
         .request (~valid),
         .any     (free_any),
-        .grant   (free_grant),
+        .grant   (free_grant)
+    );
+
+    rau_slice_encode #(
+        .WIDTH       (ENTRIES),
+        .INDEX_WIDTH (6)
+    ) u_free_index (
+        .one_hot (free_grant),
         .index   (free_index)
     );
 
-    // Entries
+    // Decode the write ports once for all entries
+    wire [ENTRIES-1:0] retire_select = {{(ENTRIES-1){1'b0}}, retire} << retire_index;
+    wire [ENTRIES-1:0] head_select = {{(ENTRIES-1){1'b0}}, head_write} << head_index;
+    wire [ENTRIES-1:0] state_select0 = {{(ENTRIES-1){1'b0}}, state_write[0]} << state_index[5:0];
+    wire [ENTRIES-1:0] state_select1 = {{(ENTRIES-1){1'b0}}, state_write[1]} << state_index[11:6];
+    wire [ENTRIES-1:0] state_select2 = {{(ENTRIES-1){1'b0}}, state_write[2]} << state_index[17:12];
+    wire [ENTRIES-1:0] state_select3 = {{(ENTRIES-1){1'b0}}, state_write[3]} << state_index[23:18];
+    wire [ENTRIES-1:0] state_select4 = {{(ENTRIES-1){1'b0}}, state_write[4]} << state_index[29:24];
+
+    // Keep each entry's state, line and list
     genvar entry;
     generate
         for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : table_entry
-            localparam [5:0] INDEX = entry;
             reg valid_q;
             reg [41:0] line_q;
             reg [5:0] head_q;
@@ -92,7 +107,7 @@ module rau_slice_pending #(
                     valid_q <= 1'b0;
                 else if (allocate_here)
                     valid_q <= 1'b1;
-                else if (retire && retire_index == INDEX)
+                else if (retire_select[entry])
                     valid_q <= 1'b0;
             end
 
@@ -104,7 +119,7 @@ module rau_slice_pending #(
             always @(posedge clk) begin
                 if (allocate_here)
                     head_q <= allocate_slot;
-                else if (head_write && head_index == INDEX)
+                else if (head_select[entry])
                     head_q <= head_slot;
             end
 
@@ -120,14 +135,16 @@ module rau_slice_pending #(
                     state_q <= WAIT;
                 else if (allocate_here)
                     state_q <= allocate_state;
-                else if (state_write[0] && state_index[5:0] == INDEX)
+                else if (state_select0[entry])
                     state_q <= state_value[2:0];
-                else if (state_write[1] && state_index[11:6] == INDEX)
+                else if (state_select1[entry])
                     state_q <= state_value[5:3];
-                else if (state_write[2] && state_index[17:12] == INDEX)
+                else if (state_select2[entry])
                     state_q <= state_value[8:6];
-                else if (state_write[3] && state_index[23:18] == INDEX)
+                else if (state_select3[entry])
                     state_q <= state_value[11:9];
+                else if (state_select4[entry])
+                    state_q <= state_value[14:12];
             end
 
             assign valid[entry] = valid_q;
@@ -148,52 +165,88 @@ module rau_slice_pending #(
 
     assign match_hit = |hit;
 
+    rau_slice_encode #(
+        .WIDTH       (ENTRIES),
+        .INDEX_WIDTH (6)
+    ) u_match_index (
+        .one_hot (hit),
+        .index   (match_index)
+    );
+
     always @(*) begin
-        match_index = 6'd0;
         match_tail = 6'd0;
-        for (position = 0; position < ENTRIES; position = position + 1) begin
-            if (hit[position]) begin
-                match_index = match_index | position[5:0];
+        for (position = 0; position < ENTRIES; position = position + 1)
+            if (hit[position])
                 match_tail = match_tail | tail_flat[position*6 +: 6];
-            end
-        end
     end
 
     // Look up a response by entry number
-    wire [63:0] waiting_wide = {{(64-ENTRIES){1'b0}}, waiting};
-    wire [383:0] head_wide = {{(64-ENTRIES)*6{1'b0}}, head_flat};
+    wire [ENTRIES*7-1:0] lookup_flat;
 
-    assign lookup_waiting = waiting_wide[lookup_index];
-    assign lookup_head = head_wide[lookup_index*6 +: 6];
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : lookup_word
+            assign lookup_flat[entry*7 +: 7] = {waiting[entry], head_flat[entry*6 +: 6]};
+        end
+    endgenerate
+
+    rau_slice_select #(
+        .WIDTH       (7),
+        .INDEX_WIDTH (6)
+    ) u_lookup (
+        .words ({{(64-ENTRIES)*7{1'b0}}, lookup_flat}),
+        .index (lookup_index),
+        .word  ({lookup_waiting, lookup_head})
+    );
 
     // Pick entries with work for the send path and for advancing
     rau_slice_priority #(
-        .WIDTH       (ENTRIES),
-        .INDEX_WIDTH (6)
+        .WIDTH  (ENTRIES),
+        .LEVELS (6)
     ) u_issue_pick (
         .request (issuing),
         .any     (issue_any),
-        .grant   (issue_grant),
+        .grant   (issue_grant)
+    );
+
+    rau_slice_encode #(
+        .WIDTH       (ENTRIES),
+        .INDEX_WIDTH (6)
+    ) u_issue_index (
+        .one_hot (issue_grant),
         .index   (issue_index)
     );
 
     rau_slice_priority #(
-        .WIDTH       (ENTRIES),
-        .INDEX_WIDTH (6)
+        .WIDTH  (ENTRIES),
+        .LEVELS (6)
     ) u_reply_pick (
         .request (replying),
         .any     (reply_any),
-        .grant   (reply_grant),
+        .grant   (reply_grant)
+    );
+
+    rau_slice_encode #(
+        .WIDTH       (ENTRIES),
+        .INDEX_WIDTH (6)
+    ) u_reply_index (
+        .one_hot (reply_grant),
         .index   (reply_index)
     );
 
     rau_slice_priority #(
-        .WIDTH       (ENTRIES),
-        .INDEX_WIDTH (6)
+        .WIDTH  (ENTRIES),
+        .LEVELS (6)
     ) u_next_pick (
         .request (finished),
         .any     (next_any),
-        .grant   (next_grant),
+        .grant   (next_grant)
+    );
+
+    rau_slice_encode #(
+        .WIDTH       (ENTRIES),
+        .INDEX_WIDTH (6)
+    ) u_next_index (
+        .one_hot (next_grant),
         .index   (next_index)
     );
 

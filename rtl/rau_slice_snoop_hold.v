@@ -27,12 +27,19 @@ module rau_slice_snoop_hold (
     wire [3:0] open_grant = open & ~{|open[2:0], |open[1:0], open[0], 1'b0};
 
     rau_slice_priority #(
-        .WIDTH       (4),
-        .INDEX_WIDTH (2)
+        .WIDTH  (4),
+        .LEVELS (2)
     ) u_answer_pick (
         .request (valid & released),
         .any     (answer_valid),
-        .grant   (answer_grant),
+        .grant   (answer_grant)
+    );
+
+    rau_slice_encode #(
+        .WIDTH       (4),
+        .INDEX_WIDTH (2)
+    ) u_answer_index (
+        .one_hot (answer_grant),
         .index   (answer_index)
     );
 

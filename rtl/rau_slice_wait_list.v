@@ -18,7 +18,7 @@ module rau_slice_wait_list (
     output [5:0] park_head
 );
 
-    // Parked requests are chained through the same links
+    // Chain parked requests through the same links
     reg [6:0] park_count_q;
     reg [5:0] park_head_q;
     reg [5:0] park_tail_q;
@@ -45,22 +45,40 @@ module rau_slice_wait_list (
             park_tail_q <= park_push_slot;
     end
 
-    // Share the one SRAM port
+    // Register the SRAM port, so every access happens in the cycle after
+    // its table event. One event a cycle keeps the accesses apart, and a
+    // link written by one event is read at the earliest by the next.
     wire chain_write = park_push && park_any;
-    wire enable = link_write || chain_write || link_read || park_read;
-    wire write = link_write || chain_write;
-    wire [5:0] address = link_write ? link_slot :
+    reg enable_q;
+    reg write_q;
+    reg [5:0] address_q;
+    reg [5:0] next_q;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            enable_q <= 1'b0;
+        else
+            enable_q <= link_write || chain_write || link_read || park_read;
+    end
+
+    always @(posedge clk) begin
+        if (link_write || chain_write || link_read || park_read) begin
+            write_q <= link_write || chain_write;
+            address_q <= link_write ? link_slot :
                          chain_write ? park_tail_q :
                          link_read ? link_read_slot : park_head_q;
-    wire [5:0] next = link_write ? link_next : park_push_slot;
+            next_q <= link_write ? link_next : park_push_slot;
+        end
+    end
+
     wire [27:0] read_data;
 
     rau_sram_64x28 u_sram (
         .clk        (clk),
-        .enable     (enable),
-        .write      (write),
-        .address    (address),
-        .write_data ({22'b0, next}),
+        .enable     (enable_q),
+        .write      (write_q),
+        .address    (address_q),
+        .write_data ({22'b0, next_q}),
         .read_data  (read_data)
     );
 

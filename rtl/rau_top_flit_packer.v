@@ -19,7 +19,7 @@ module rau_top_flit_packer (
 
     localparam [3:0] OP_WRITE = 4'd11;
 
-    // Each slice has one first-issue buffer and one buffer for its other
+    // Each slice has two first-issue buffers and one buffer for its other
     // scale-up requests, and its up-link is captured straight into them. A
     // first-issue half keeps opcode, size, tag and bits 207:24, because its
     // valid bit is always set and its reserved bits are zero.
@@ -36,22 +36,39 @@ module rau_top_flit_packer (
             wire         to_first = up_valid[k] & (up_class[2*k +: 2] == 2'd2);
             wire         to_other = up_valid[k] & (up_class[2*k +: 2] == 2'd3);
             wire [223:0] link = up_data[224*k +: 224];
-            reg  [197:0] first;
+            reg  [197:0] first_slot0;
+            reg  [197:0] first_slot1;
+            reg          first_write;
+            reg          first_read;
+            reg  [1:0]   first_count;
             reg  [223:0] other;
 
             always @(posedge clk) begin
                 if (!rst_sync_n) begin
                     first_ready[k] <= 1'b0;
+                    first_count <= 2'd0;
+                    first_write <= 1'b0;
+                    first_read <= 1'b0;
                     other_ready[k] <= 1'b0;
                 end else begin
-                    first_ready[k] <= to_first | (first_ready[k] & !first_pop[k]);
+                    first_ready[k] <= to_first | (first_count > {1'b0, first_pop[k]});
+                    first_count <= first_count + {1'b0, to_first} - {1'b0, first_pop[k]};
+                    first_write <= first_write ^ to_first;
+                    first_read <= first_read ^ first_pop[k];
                     other_ready[k] <= to_other | (other_ready[k] & !other_pop[k]);
                 end
             end
 
+            // Two first-issue slots, so that a second miss of the slice in
+            // the next cycle still leaves within the miss bound
             always @(posedge clk) begin
-                if (to_first)
-                    first <= {link[207:24], link[16:8], link[5:1]};
+                if (to_first & !first_write)
+                    first_slot0 <= {link[207:24], link[16:8], link[5:1]};
+            end
+
+            always @(posedge clk) begin
+                if (to_first & first_write)
+                    first_slot1 <= {link[207:24], link[16:8], link[5:1]};
             end
 
             always @(posedge clk) begin
@@ -60,22 +77,25 @@ module rau_top_flit_packer (
             end
 
             // Return one credit per freed buffer. The first grant follows
-            // the slice's delayed reset copy.
+            // the slice's delayed reset copy, one pulse a cycle.
             reg granted;
+            reg granted_second;
 
             always @(posedge clk) begin
                 if (!slice_ready[k]) begin
                     granted <= 1'b0;
+                    granted_second <= 1'b0;
                     first_credit[k] <= 1'b0;
                     other_credit[k] <= 1'b0;
                 end else begin
                     granted <= 1'b1;
-                    first_credit[k] <= first_pop[k] | !granted;
+                    granted_second <= granted;
+                    first_credit[k] <= first_pop[k] | !granted_second;
                     other_credit[k] <= other_pop[k] | !granted;
                 end
             end
 
-            assign first_half[198*k +: 198] = first;
+            assign first_half[198*k +: 198] = first_read ? first_slot1 : first_slot0;
             assign other_beat[224*k +: 224] = other;
         end
     endgenerate

@@ -1284,7 +1284,9 @@ module rau_tb;
       for (index = 0; index < 14; index = index + 1)
         wait_done(reads[index], 1000);
 
-      // park a read that finds no free copy, with more requests behind it
+      // A read that finds no free copy waits in the slice's request buffer
+      // and stops host_req until the host's late writeback of a recalled
+      // line frees a copy. Parking it instead deadlocks behind that writeback.
       phase("read with no free copy, requests to slice 3 and to other slices behind it");
       rfo(random_line(1, 3), handle);
       for (index = 0; index < 4; index = index + 1)
@@ -1292,7 +1294,7 @@ module rau_tb;
       for (index = 0; index < 8; index = index + 1)
         random_atomic(index % 4, index == 3 ? 4 : index, reads[index]);
       for (index = 0; index < 8; index = index + 1)
-        wait_done(reads[index], u_remote.latency + 100);
+        wait_done(reads[index], u_host.recall_delay + u_remote.latency + 200);
       wait_quiet(5000);
       if (u_host.recalls == 0)
         fail("no RECALL with every line copy of slice 3 in use");

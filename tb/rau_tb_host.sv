@@ -246,6 +246,9 @@ module rau_tb_host (
       held_data[index] = 512'd0;
       held_recalled[index] = 1'b0;
     end
+    for (index = 0; index < 128; index = index + 1)
+      freed_cycle[index] = -1;
+    freed_next = 0;
     for (index = 0; index < RECENT; index = index + 1) begin
       recent_line[index] = 42'd0;
       recent_cycle[index] = -1000;
@@ -400,6 +403,24 @@ module rau_tb_host (
   endfunction
 
   // count the line copies that a slice may be keeping for the host
+  // A slice decides on RECALL when it queues the notice, and replies queued
+  // ahead of it may free copies before it arrives. Copies freed in the last
+  // RECALL_LAG cycles therefore still count as in use for that check.
+  localparam integer RECALL_LAG = 64;
+  integer freed_cycle [0:127];
+  integer freed_next;
+
+  function automatic integer copies_freed_lately(input [2:0] slice);
+    integer index;
+    begin
+      copies_freed_lately = 0;
+      for (index = 0; index < 128; index = index + 1)
+        if (freed_cycle[index] >= 0 && (freed_cycle[index] >> 3) > seen - RECALL_LAG
+            && (freed_cycle[index] & 7) == slice)
+          copies_freed_lately = copies_freed_lately + 1;
+    end
+  endfunction
+
   function automatic integer copies_in(input [2:0] slice);
     integer slot;
     begin
@@ -848,7 +869,7 @@ module rau_tb_host (
     begin
       recalls = recalls + 1;
       held = find_held(line);
-      in_use = copies_in(slice_of(line));
+      in_use = copies_in(slice_of(line)) + copies_freed_lately(slice_of(line));
       if (data[17:8] != 10'd0 || data[575:64] != 512'd0) begin
         $display("MISMATCH %0.3f ns cycle %0d host_rsp: RECALL of line %h with tag %0d or data not zero",
                  $realtime, seen, line, data[17:8]);
@@ -939,8 +960,11 @@ module rau_tb_host (
           if (held_recalled[held] && recall_answer)
             answer_recall(held_line[held]);
         end
-        if (tag_kind[tag] == KIND_WB_DONE && held >= 0 && held_state[held] == LINE_WRITING)
+        if (tag_kind[tag] == KIND_WB_DONE && held >= 0 && held_state[held] == LINE_WRITING) begin
           held_state[held] = LINE_FREE;
+          freed_cycle[freed_next] = seen * 8 + slice_of(held_line[held]);
+          freed_next = (freed_next + 1) % 128;
+        end
 
         if (kind == KIND_ATOMIC) begin
           completions = completions + 1;

@@ -1,0 +1,462 @@
+Slice
+=====
+
+``rau_slice`` holds the pending table for the lines that hash to it. It
+takes host requests, writebacks, snoops and remote responses from the
+down-link, keeps at most one operation per line active, and sends
+scale-up requests, host responses and snoop responses on the up-link. The
+same netlist serves all eight slices, so nothing inside depends on the
+slice number. The slice number in a scale-up tag is the XOR fold of the
+line address, computed in the slice from the message itself, as the top
+computes it for steering.
+
+The ports, message formats, credit counts and ordering rules are those of
+*Acton-RAU interface*. This document describes how the slice implements
+them, so that you can follow a message through it in simulation and find
+the register that holds it. The one parameter is ``ENTRIES`` (default 35,
+legal 24 to 48).
+
+Every input goes straight into a register and every output comes straight
+from one. The down-link data register takes ``dn_data`` only in cycles in
+which ``dn_valid`` is high, so its clock gate enable comes from the
+``dn_valid`` pin without logic. Wide registers are written only through an
+enable. Every flop has a synchronous reset or none, and only control
+state (valids, counters, pointers, states) is reset.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - ``rau_slice``
+     - the slice reset register, the three units below, ``scan_out`` tied
+       low until scan insertion
+   * - ``rau_slice_link_rx``
+     - down-link capture register, per-class buffers, credit return
+   * - ``rau_slice_control``
+     - table events, SRAM port schedule, response stage, send path,
+       ``idle_req``, and the table units below
+   * - ``rau_slice_pending``
+     - ``ENTRIES`` entries with line tag, state, head and tail, the tag
+       match, the lowest free entry, and the picks of entries with work
+   * - ``rau_slice_operand_store``
+     - the 64x256 slot SRAM and its free list
+   * - ``rau_slice_wait_list``
+     - the 64x28 link SRAM and the park queue pointers
+   * - ``rau_slice_line_buffer``
+     - 64 line copies (data in two 64x256 SRAMs, tag, node and state in
+       flops), the copy match, the free copy pick and the recall pick
+   * - ``rau_slice_snoop_hold``
+     - the four held snoops
+   * - ``rau_slice_alu``
+     - fetch-and-op of compare-swap loop steps
+   * - ``rau_slice_link_tx``
+     - up-link credit counters, message registers, class arbitration,
+       beat serialization, the up-link register
+   * - ``rau_slice_priority``, ``rau_slice_encode``, ``rau_slice_select``
+     - lowest set bit, one-hot to index, indexed word select
+   * - ``rau_sram_64x256``, ``rau_sram_64x28``
+     - wrappers of ``fakeram7_64x256`` and ``fakeram7_64x28``
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - size
+     - held in
+     - contents
+   * - capture register
+     - 227 bits
+     - flops
+     - the down-link beat of the last cycle
+   * - request buffer
+     - 2 x 208 bits
+     - flops
+     - class 0 beats without the reserved bits 7:5
+   * - writeback buffer
+     - 1 message, 564 bits
+     - flops
+     - line, tag and data of one writeback
+   * - snoop buffer
+     - 2 x 52 bits
+     - flops
+     - line and tag
+   * - response ring
+     - 4 x 224 bits
+     - flops
+     - class 3 beats, a line response over three places
+   * - pending entries
+     - ``ENTRIES`` x 58 bits
+     - flops
+     - valid, line (42), head slot, tail slot, state (3)
+   * - operand store
+     - 64 x 256 bits
+     - SRAM
+     - one slot word per operation in the slice
+   * - wait list
+     - 64 x 28 bits
+     - SRAM
+     - link to the next slot in bits 5:0, zero above
+   * - line copies
+     - 64 x 512 bits and 64 x 55 bits
+     - two SRAMs and flops
+     - line data (words 0 to 3 in the low SRAM), state (2), recalled
+       flag, line (42), node (10)
+   * - snoop hold queue
+     - 4 x 18 bits
+     - flops
+     - valid, released, snoop tag, entry
+   * - up-link message registers
+     - 208, 60, 576 and 640 bits
+     - flops
+     - first issue, notice (``ERROR``, ``RECALL``), reply, other
+       scale-up request
+
+The remote value of an operation is kept in its slot, not in a register per
+entry. The slot word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - opcode of the host request
+   * - 4
+     - size
+   * - 14:5
+     - host tag
+   * - 60:15
+     - ``addr[47:2]``
+   * - 124:61
+     - operand
+   * - 188:125
+     - compare value, replaced by the remote value once it returns
+   * - 198:189
+     - node
+   * - 200:199
+     - kind: 0 atomic, 1 RFO, 2 writeback
+   * - 201
+     - native: the opcode's bit of the window's mask, or ``CAS``
+   * - 202
+     - loop step: set once the value in bits 188:125 came from the remote
+       side
+   * - 208:203
+     - line copy of an RFO or writeback
+   * - 216:209
+     - changed-word mask of a writeback
+   * - 255:217
+     - zero
+
+Every slot of an operation on a line is linked behind the previous one
+through the wait list. The head slot of an entry is its active operation,
+so an entry holds the list from head to tail and no separate active slot.
+Parked requests are chained through the same links, between the park head
+and tail registers.
+
+Entry states, which matter only while the entry is valid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - state
+     - meaning
+   * - 0
+     - ``WAIT``
+     - the scale-up request has gone, the response is awaited
+   * - 1
+     - ``ISSUE``
+     - a scale-up request on class 3 is due
+   * - 2
+     - ``REPLY``
+     - a host response is due
+   * - 3
+     - ``NEXT``
+     - the active operation is done, the next one takes over or the entry
+       retires
+   * - 4
+     - ``BUSY``
+     - in the send path, or between an advance and its new head
+
+Copy states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - state
+     - meaning
+   * - 0
+     - free
+     - may be reserved
+   * - 1
+     - reserved
+     - an RFO took it, the line has not gone to the host
+   * - 2
+     - held
+     - the host holds the line, ``RECALL`` may be sent for it
+   * - 3
+     - writing
+     - the host's writeback has been merged in, its ``WRITE`` is under way
+
+Table events
+------------
+
+The table takes one event a cycle, the first ready one in this order:
+
+#. remote response (a complete message at the ring head)
+#. snoop
+#. writeback (all three beats in)
+#. advance of an entry in ``NEXT``
+#. request (from the request buffer, or straight from the capture
+   register when the buffer is empty)
+#. re-match of the oldest parked request
+
+The tag match runs in the cycle of the event, against the line of the
+snoop, the writeback, the parked request or the request. A hit appends the
+new slot behind the entry's tail. A miss takes the lowest free entry with
+the slot as head and tail. While any request is parked, requests and
+writebacks park behind it.
+
+An event is ready only when the resources it will need are free. A remote
+response needs the slot SRAM in its cycle and the next one and the copy
+SRAMs in the next one. A snoop needs a free place in the hold queue and an
+empty ``RSP_I`` register. A writeback needs a free slot and an empty notice
+register. A request needs the slot SRAM, a free slot, a free first-issue
+register (or one that is sent in this cycle), an empty notice register if
+it is an RFO or has a reserved opcode, and a free line copy if it is an
+RFO.
+
+The send path (see below) shares the slot SRAM with the table. It comes
+after remote responses and writebacks and ahead of requests and parked
+re-matches, so a request waits at most the cycles in which a send starts.
+Each class has at most one message in the send path or in its up-link
+register, so the send path starts at most twice in three cycles.
+
+Timelines
+---------
+
+Cycle numbers of the miss path are those of the plan, with the beat valid
+on ``dn_*`` in cycle 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+     - loaded at the end of the cycle
+   * - 2
+     - beat on ``dn_*``
+     - capture register
+   * - 3
+     - request taken from the capture register, tag match, lowest free
+       entry and slot, slot write, scale-up half formed with the new entry
+       in its tag
+     - entry (``WAIT``), slot SRAM, first-issue register
+   * - 4
+     - class arbitration
+     - ``up_valid``, ``up_class`` 2, ``up_data``
+   * - 5
+     - beat on ``up_*``
+     - the top's up-link register
+
+A remote response takes two cycles of the table, without looking at
+up-link credit. In the first the entry is looked up by the tag's entry
+bits and its head slot is read. In the second the value (masked to 32
+bits for a 32-bit operation) goes into bits 188:125 of the slot, the entry
+moves to ``REPLY`` or ``ISSUE``, and the ring drops the message. A line
+response writes both copy SRAMs instead. A ``WRITE`` acknowledge moves the
+entry to ``REPLY`` in the first cycle. A response whose entry is not in
+``WAIT`` is dropped in the first cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - response to
+     - slot update
+     - next state
+   * - native atomic
+     - remote value stored
+     - ``REPLY``
+   * - loop probe (step clear)
+     - remote value stored, step set
+     - ``ISSUE``
+   * - loop step, value equal to the stored one
+     - none
+     - ``REPLY``
+   * - loop step, value differs
+     - remote value stored
+     - ``ISSUE``
+   * - ``READ``
+     - none, line written into the copy
+     - ``REPLY``
+   * - ``WRITE``
+     - none
+     - ``REPLY``
+
+The send path serves entries in ``ISSUE`` and ``REPLY``, the lowest entry
+first and replies ahead of issues. The lowest entry of each kind is picked
+one cycle ahead into a register. The pick is still due when it is used,
+because an entry leaves ``ISSUE`` or ``REPLY`` only through the send path.
+A send starts only when the slot SRAM is free in that cycle and the copy
+SRAMs in the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0
+     - take the registered pick, read its head slot, mark the entry
+       ``BUSY``
+   * - S1
+     - register the slot word, read the copy for ``RFO_DATA`` or
+       ``WRITE``
+   * - S2
+     - form the message (the ALU runs here for a loop step), load the reply
+       or scale-up register, set the entry to ``WAIT``, ``NEXT`` or
+       ``REPLY``, and mark the copy held (``RFO_DATA``) or free
+       (``WB_DONE``)
+
+Only one message per class is in the send path or its register, so a
+register that S0 finds free is still free in S2.
+
+A writeback is merged when the table takes it. The copy is read in the
+next cycle. In the cycle after that the host's words are compared with the
+copy, the host's line is written into the copy, the slot is written with
+the changed-word mask, and the writeback buffer frees. When the writeback
+becomes active, the send path reads its slot and the copy and sends
+``WRITE`` with that mask, or moves straight to ``REPLY`` if no word
+changed.
+
+An advance that finds head equal to tail retires the entry, releases its
+held snoops and frees its slot. Otherwise it frees the head slot, marks the
+entry ``BUSY`` and reads the link of the head slot. Two cycles later the
+linked slot becomes the head, in ``ISSUE``.
+
+The re-match of a parked request takes three cycles, in which the table
+takes nothing else. The slot is read in the first cycle and its link in the
+second, the line is registered in the second, and the match runs in the
+third. It starts
+only after an entry has retired since the last re-match that failed, and
+goes on with the next parked request after each one that succeeds.
+
+SRAM ports
+----------
+
+Each SRAM is accessed at most once a cycle and only when it is needed, so
+no chip enable is high in an idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - accesses
+   * - operand store
+     - request slot write, response read and write back, writeback slot
+       write (second merge cycle), parked slot read, send path read
+   * - wait list
+     - link write on a hit, park queue link write, advance read, parked
+       link read
+   * - line copies (both)
+     - line response write, writeback merge read and write, send path read
+
+The wait list is touched only by table events, one a cycle, and its port
+is driven from registers, so each access happens in the cycle after its
+event. A link written by one event is therefore read at the earliest by the
+next one. For the other two SRAMs, the table event's readiness and the send
+path start look at the stages already under way (response second cycle,
+writeback merge cycles, send path S1). The data of an SRAM read is used in
+the cycle after the read only, or registered there.
+
+Up-link
+-------
+
+Snoop responses go first, then first-issue requests (class 2), then host
+responses (class 0) and other scale-up requests (class 3) in turn when
+both are ready. Each class sends only with a credit for the top's buffer.
+A three-beat message keeps its class until its last beat, while beats of
+other classes may go between its beats. In class 0 a reply goes ahead of a
+notice, so a ``RECALL`` never overtakes the ``RFO_DATA`` of its own line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - up class
+     - source
+     - depth
+   * - 0
+     - reply register (one message, 1 or 3 beats) and notice register
+     - 1 and 1
+   * - 1
+     - ``RSP_I`` register and the released entries of the hold queue
+     - 1 and 4
+   * - 2
+     - first-issue register
+     - 1
+   * - 3
+     - scale-up request register (one message, 1 or 3 beats)
+     - 1
+
+Reset and idle
+--------------
+
+``rst_n`` passes one register in the slice, so the slice logic leaves reset
+one cycle after the port rises. With the port high from cycle 2, the first
+state change is at edge 4. The down-link credits are owed from reset (2, 3,
+2 and 4 beats) and go out as one pulse a cycle per class from cycle 4. The up-link credit counters
+start at zero. A reset drops every message in the buffers, every entry,
+parked request, held snoop and line copy.
+
+``idle_req`` is a register. It is high when no entry is valid, no request
+is parked, no snoop is held or waiting for an answer, the capture register
+and every buffer are empty, no credit is owed to the top, no stage of the
+table or the send path is busy, every up-link register is empty, every
+up-link credit is back, and no ``RECALL`` is due. A beat in the capture
+register lowers it in the next cycle.
+
+Rules chosen where the specification leaves a choice
+-----------------------------------------------------
+
+- An RFO reserves its line copy when it takes its slot, also when it parks
+  or appends behind another operation. An RFO that finds no free copy
+  waits in the request buffer and does not park. If it parked, a writeback
+  that would free a copy could park behind it and never run.
+- An RFO of a line with a copy in any state is answered with ``ERROR``. A
+  writeback is accepted only for a copy in the held state.
+- A writeback's changed-word mask is taken against the copy when the
+  writeback arrives, and the copy then holds the host's line until the
+  ``WRITE`` goes.
+- The remote value of an operation is stored in its slot. A 32-bit
+  operation keeps only the low 32 bits of the returned value.
+- A snoop waits in the snoop buffer while the hold queue is full or the
+  previous ``RSP_I`` has not gone, whether it would hit or not.
+- The advance of an entry is a table event between writebacks and
+  requests. The send path uses the slot SRAM after remote responses and
+  writebacks and before requests.
+- A request with opcode 11 to 15 that reaches the slice is answered with
+  ``ERROR`` and takes no slot.
+- ``RECALL`` goes for the held copy with the lowest index that has not
+  been recalled since it was reserved.
+- An allocating request waits in the request buffer while the first-issue
+  register holds a request that is not sent in that cycle.
+
+Size
+----
+
+Yosys generic synthesis of the slice at ``ENTRIES`` = 40 gives 52,774
+cells with 10,358 flops. Mapped to ASAP7 RVT at the typical corner, with
+the clock gates that Yosys inserts for groups of four or more flops, the
+same RTL gives about 36,100 cells. Of those, 10,358 are flops and 218 are
+clock gates, and 9,810 of the flops (95%) sit behind a gate. The line
+copies take 3,520 flops, the pending table 2,320, the down-link buffers
+about 2,200 and the up-link registers about 1,700. These figures come from
+synthesis alone, without placement or scan. They exceed the estimate of
+24,000 cells by about half.
