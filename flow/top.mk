@@ -1,0 +1,82 @@
+# Top flow targets
+
+TOP_CONFIG  = $(FLOW_ROOT)/flow/top/config.mk
+TOP_WORK    = $(FLOW_ROOT)/build/flow_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/rau_top/base
+TOP_STAMPS  = $(TOP_WORK)/stamps
+TOP_CORES  ?= 3
+TOP_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+              WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
+TOP_RTL     = $(sort $(wildcard $(FLOW_ROOT)/rtl/rau_top*.v)) \
+              $(FLOW_ROOT)/rtl/rau_clock_gate.v $(FLOW_ROOT)/rtl/rau_reset_sync.v
+TOP_SDC     = $(FLOW_ROOT)/constraints/rau_top.func.sdc $(FLOW_ROOT)/constraints/rau_top.shift.sdc
+TOP_FLOORPLAN_TCL = $(addprefix $(FLOW_ROOT)/flow/top/,geometry.tcl pins.tcl slices.tcl column.tcl pdn.tcl pdn_finish.tcl layer_rc.tcl)
+
+# Slice views: a placeholder made from the slice's RTL ports until the slice is hardened,
+# then (TOP_SLICE_VIEWS=hardened) the abstract of its final layout and its own timing views
+TOP_SLICE_VIEWS ?= placeholder
+TOP_SLICE_PORTS ?= $(SLICE_RTL)
+TOP_VIEW_DIR     = $(TOP_WORK)/slice
+ifeq ($(TOP_SLICE_VIEWS),hardened)
+TOP_VIEW_INPUTS  = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/rau_slice_slow.lib \
+                   $(SLICE_RESULTS)/rau_slice_fast.lib $(FLOW_ROOT)/flow/top/abstract.tcl
+else
+TOP_VIEW_INPUTS  = $(TOP_SLICE_PORTS) $(FLOW_ROOT)/flow/top/slice_placeholder.tcl
+endif
+
+.PHONY: top-views top-synth top-floorplan top-place top-groute
+top-views: $(TOP_STAMPS)/top-views.done
+top-synth: $(TOP_STAMPS)/top-synth.done
+top-floorplan: $(TOP_STAMPS)/top-floorplan.done
+top-place: $(TOP_STAMPS)/top-place.done
+top-groute: $(TOP_STAMPS)/top-groute.done
+
+# Slice abstract and timing views
+$(TOP_STAMPS)/top-views.sha: flow-always
+	$(call write_manifest,$(TOP_VIEW_INPUTS) $(TOP_CONFIG) $(SLICE_CONFIG) $(FLOW_ROOT)/flow/top/slice_lef.tcl)
+
+$(TOP_STAMPS)/top-views.done: $(TOP_STAMPS)/top-views.sha
+ifeq ($(TOP_SLICE_VIEWS),hardened)
+	@mkdir -p $(TOP_VIEW_DIR)
+	SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SLICE_ABSTRACT=$(TOP_VIEW_DIR)/rau_slice.lef \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=slice_abstract
+	cp $(SLICE_RESULTS)/rau_slice_slow.lib $(SLICE_RESULTS)/rau_slice_fast.lib $(TOP_VIEW_DIR)/
+else
+	SLICE_RTL="$(TOP_SLICE_PORTS)" $(TOP_ORFS) run-yosys \
+	    RUN_YOSYS_ARGS="-q -c $(FLOW_ROOT)/flow/top/slice_placeholder.tcl"
+endif
+	@touch $@
+
+# Synthesis with the slices as black boxes
+$(TOP_STAMPS)/top-synth.sha: $(TOP_STAMPS)/top-views.done flow-always
+	$(call write_manifest,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(wildcard $(FLOW_ROOT)/flow/common/*.tcl) \
+	    $(TOP_VIEW_DIR)/rau_slice_slow.lib)
+
+$(TOP_STAMPS)/top-synth.done: $(TOP_STAMPS)/top-synth.sha
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@touch $@
+
+# Outline, slices, pins and power grid
+$(TOP_STAMPS)/top-floorplan.sha: $(TOP_STAMPS)/top-synth.done flow-always
+	$(call write_manifest,$(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONFIG) $(SLICE_CONFIG) \
+	    $(TOP_FLOORPLAN_TCL) $(TOP_VIEW_DIR)/rau_slice.lef)
+
+$(TOP_STAMPS)/top-floorplan.done: $(TOP_STAMPS)/top-floorplan.sha
+	$(TOP_ORFS) do-floorplan
+	@touch $@
+
+# Global and detailed placement
+$(TOP_STAMPS)/top-place.sha: $(TOP_STAMPS)/top-floorplan.done flow-always
+	$(call write_manifest,$(TOP_STAMPS)/top-floorplan.sha $(TOP_CONFIG) $(FLOW_ROOT)/flow/top/column_gather.tcl)
+
+$(TOP_STAMPS)/top-place.done: $(TOP_STAMPS)/top-place.sha
+	$(TOP_ORFS) do-place
+	@touch $@
+
+# One global route of the placed top, with its congestion map and slow-corner timing
+$(TOP_STAMPS)/top-groute.sha: $(TOP_STAMPS)/top-place.done flow-always
+	$(call write_manifest,$(TOP_STAMPS)/top-place.sha $(addprefix $(FLOW_ROOT)/flow/top/,groute.tcl images.tcl))
+
+$(TOP_STAMPS)/top-groute.done: $(TOP_STAMPS)/top-groute.sha
+	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/groute.tcl RUN_LOG_NAME_STEM=5_1_groute
+	@touch $@

@@ -1,0 +1,88 @@
+# rau_top flow settings
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = rau_top
+export DESIGN_NICKNAME  = rau_top
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW      = $(PROJECT_ROOT)/flow/top
+COMMON_FLOW   = $(PROJECT_ROOT)/flow/common
+
+# Slice views
+# SLICE_SIZE is the slice outline in um, taken from the slice flow's die. The outline of the
+# top, the slice positions and the placeholder abstract are all derived from it.
+SLICE_DIE_AREA       := $(shell sed -n 's/^export DIE_AREA *= *//p' $(PROJECT_ROOT)/flow/slice/config.mk)
+export SLICE_SIZE     ?= $(wordlist 3,4,$(SLICE_DIE_AREA))
+export SLICE_CHANNEL  ?= 10
+export SLICE_VIEW_DIR ?= $(PROJECT_ROOT)/build/flow_top/slice
+export ADDITIONAL_LEFS = $(SLICE_VIEW_DIR)/rau_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEW_DIR)/rau_slice_slow.lib
+
+# Sources and constraints
+# The slice stays a black box, known by its views.
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/rau_top*.v)) \
+                        $(PROJECT_ROOT)/rtl/rau_clock_gate.v $(PROJECT_ROOT)/rtl/rau_reset_sync.v
+export SDC_FILE       = $(PROJECT_ROOT)/constraints/rau_top.func.sdc
+
+# Libraries and corners
+# RVT comes first, so flops, clock buffers, ties and hold buffers are RVT.
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/rau_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/rau_slice_fast.lib
+
+# The platform assigns DONT_USE_CELLS outright, so this list overrides it.
+# DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis, with the slice's settings
+export SYNTH_SCRIPT            = $(COMMON_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export DFF_LIB_FILE            = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export SYNTH_LOGIC_DONT_USE    = *_ASAP7_75t_R
+export POST_SYNTH_TCL          = $(COMMON_FLOW)/synth_summary.tcl
+
+# Floorplan
+# Timing repair at the floorplan sees neither wires nor buffered fanout, so it is left to
+# placement. This setting makes the floorplan remove synthesis buffers instead.
+export REMOVE_ABC_BUFFERS = 1
+
+# The die and the core are the L drawn by geometry.tcl, so rows, pins and global routing
+# all end at the notch.
+TOP_GEOMETRY   = SLICE_SIZE="$(SLICE_SIZE)" SLICE_CHANNEL=$(SLICE_CHANNEL) tclsh $(TOP_FLOW)/geometry.tcl
+export DIE_AREA  := $(shell $(TOP_GEOMETRY) die)
+export CORE_AREA := $(shell $(TOP_GEOMETRY) core)
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+
+# Slices and the top logic column
+# The column's rows and blockages are made after the macro placer, which otherwise stops
+# with MPL-0065 because it counts the blockages against the room for the top's cells.
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/slices.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/column.tcl
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+
+# Power grid
+export PDN_TCL      = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_finish.tcl
+
+# Wire parasitics, with M8 and M9 given a resistance
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+# The density follows the column's fill, so it is set above the lower bound.
+# Repeaters that the resizer leaves outside the column are pulled onto its edge before
+# legalization.
+export PLACE_DENSITY_LB_ADDON = 0.2
+export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/column_gather.tcl
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,62 @@
+# Top outline
+
+# ORFS sources hooks inside a procedure, so the outline lives in its own namespace.
+namespace eval ::geometry {
+    # The L is six columns by two legs of slice cells, with the notch at the northeast.
+    # A cell is a slice plus one channel, rounded up to 8 sites across and 4 rows high.
+    lassign $::env(SLICE_SIZE) slice_width slice_height
+    if {![string is double -strict $slice_width] || ![string is double -strict $slice_height]} {
+        error "SLICE_SIZE must give the slice width and height in um, not '$::env(SLICE_SIZE)'"
+    }
+    variable slice_width $slice_width
+    variable slice_height $slice_height
+    variable channel $::env(SLICE_CHANNEL)
+    variable core_margin 1.08
+    variable column_width [expr {ceil(($slice_width + $channel) / 0.432 - 1e-6) * 0.432}]
+    variable leg_height [expr {ceil(($slice_height + $channel) / 1.08 - 1e-6) * 1.08}]
+    variable die_width [expr {6 * $column_width}]
+    variable die_height [expr {2 * $leg_height}]
+    variable corner_x [expr {3 * $column_width}]
+    variable corner_y $leg_height
+
+    # Slice cells as {column leg orientation}, by slice number
+    variable slice_cells {
+        {0 0 R0} {1 0 R0} {0 1 R0} {1 1 R0} {2 1 R0} {3 0 MY} {4 0 MY} {5 0 MY}
+    }
+
+    # Top logic column, from the south edge to the inner corner
+    variable column_left [expr {2 * $column_width}]
+    variable column_right $corner_x
+
+    # Core grid straps as {width spacing pitch offset}, with the offset from the core edge to
+    # the centre of the first strap. Pins are kept off the tracks under them.
+    variable core_straps {
+        M5 {0.12 0.072 10.8 2.7}
+        M6 {0.288 0.096 10.8 2.7}
+        M7 {0.544 0.16 10.8 4.32}
+    }
+
+    # Return the corners of the L, counterclockwise from the origin, drawn in by a margin
+    proc outline {margin} {
+        variable die_width
+        variable die_height
+        variable corner_x
+        variable corner_y
+        set right [expr {$die_width - $margin}]
+        set top [expr {$die_height - $margin}]
+        set inner_x [expr {$corner_x - $margin}]
+        set inner_y [expr {$corner_y - $margin}]
+        return [lmap value [list $margin $margin $right $margin $right $inner_y $inner_x $inner_y $inner_x $top $margin $top] {
+            format %.3f $value
+        }]
+    }
+}
+
+# Print the die or core polygon for the flow settings
+if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
+    switch [lindex $argv 0] {
+        die { puts [geometry::outline 0] }
+        core { puts [geometry::outline $geometry::core_margin] }
+        default { error "usage: geometry.tcl die|core" }
+    }
+}
