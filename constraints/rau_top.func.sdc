@@ -39,20 +39,15 @@ set_input_delay {*}$outside -min 0 $scale_up_inputs
 set_output_delay {*}$outside -max 500 $scale_up_outputs
 set_output_delay {*}$outside -min 0 $scale_up_outputs
 
-# Scan chains keep their shift budget
+# Scan ports in the functional mode
+# Each scan port reaches one scan flop straight, so a one-cycle budget of
+# 500 ps holds easily and no multicycle path is needed.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 1000 $scan_inputs
+set_input_delay {*}$outside -max 500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 1000 $scan_outputs
+set_output_delay {*}$outside -max 500 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
-
-# Scan ports carry data only in shift, where the scan clock has 5 ns, so their paths get five
-# cycles here. With scan_en held low, the scan inputs of the flops ignore them in any case.
-set_multicycle_path 5 -setup -from $scan_inputs
-set_multicycle_path 4 -hold -from $scan_inputs
-set_multicycle_path 5 -setup -to $scan_outputs
-set_multicycle_path 4 -hold -to $scan_outputs
 
 # Reset
 set_input_delay {*}$outside 0 [get_ports rst_n]

@@ -190,6 +190,49 @@ an up-link of slice 7, a wire of about 190 um whose repeaters were pulled
 into the column. The hold misses are the placeholder's 25 ps hold on scan
 inputs of the slices, before any clock tree or hold repair.
 
+Rerun with the current RTL
+--------------------------
+
+The top RTL shrank to 41,488 cells while this record was written, so the
+whole chain ran again from a stamped ``make top-groute``, which reran every
+stage from synthesis because its inputs had changed. The overflow stays
+outside the column, in the same two places, and the worst path is again the
+read pointer of the scale-up response queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - rerun
+   * - synthesized cells
+     - 58,519
+     - 41,488
+   * - cells and taps in the column
+     - 29.4% of its rows
+     - 26.1% of its rows
+   * - cells pulled onto the column, largest legalization move
+     - 4,071, 9.9 um
+     - 3,423, 9.4 um
+   * - total overflow, on M6
+     - 16,373, 10,160
+     - 14,609, 8,351
+   * - share of the overflow outside the column
+     - 99.4%
+     - 99.5%
+   * - worst setup slack at SS after global route
+     - -350.2 ps
+     - -488.9 ps
+   * - total negative setup slack
+     - -924.4 ns
+     - -628.6 ns
+   * - worst hold slack at FF
+     - -16.2 ps
+     - -16.5 ps
+   * - slew and capacitance violations
+     - not counted
+     - 819 and 76
+
 Not checked
 -----------
 
