@@ -220,10 +220,11 @@ The table takes one event a cycle, the first ready one in this order:
 #. re-match of the oldest parked request
 
 The tag match runs in the cycle of the event, against the line of the
-snoop, the writeback, the parked request or the request. A hit appends the
-new slot behind the entry's tail. A miss takes the lowest free entry with
-the slot as head and tail. While any request is parked, requests and
-writebacks park behind it.
+snoop, the writeback, the parked request or the request. A request or
+writeback takes its slot in that cycle, and an RFO its line copy. A hit
+appends the new slot behind the entry's tail. A miss takes the lowest free
+entry with the slot as head and tail. While any request is parked,
+requests and writebacks park behind it.
 
 An event is ready only when the resources it will need are free. A remote
 response needs the slot SRAM in its cycle and the next one and the copy
@@ -411,9 +412,9 @@ Reset and idle
 ``rst_n`` passes one register in the slice, so the slice logic leaves reset
 one cycle after the port rises. With the port high from cycle 2, the first
 state change is at edge 4. The down-link credits are owed from reset (2, 3,
-2 and 4 beats) and go out as one pulse a cycle per class from cycle 4. The up-link credit counters
-start at zero. A reset drops every message in the buffers, every entry,
-parked request, held snoop and line copy.
+2 and 4 beats) and go out as one pulse a cycle per class from cycle 4. The
+up-link credit counters start at zero. A reset drops every message in the
+buffers, every entry, parked request, held snoop and line copy.
 
 ``idle_req`` is a register. It is high when no entry is valid, no request
 is parked, no snoop is held or waiting for an answer, the capture register
@@ -425,10 +426,6 @@ register lowers it in the next cycle.
 Rules chosen where the specification leaves a choice
 -----------------------------------------------------
 
-- An RFO reserves its line copy when it takes its slot, also when it parks
-  or appends behind another operation. An RFO that finds no free copy
-  waits in the request buffer and does not park. If it parked, a writeback
-  that would free a copy could park behind it and never run.
 - An RFO of a line with a copy in any state is answered with ``ERROR``. A
   writeback is accepted only for a copy in the held state.
 - A writeback's changed-word mask is taken against the copy when the
@@ -438,9 +435,8 @@ Rules chosen where the specification leaves a choice
   operation keeps only the low 32 bits of the returned value.
 - A snoop waits in the snoop buffer while the hold queue is full or the
   previous ``RSP_I`` has not gone, whether it would hit or not.
-- The advance of an entry is a table event between writebacks and
-  requests. The send path uses the slot SRAM after remote responses and
-  writebacks and before requests.
+- The send path uses the slot SRAM after remote responses and writebacks
+  and before requests and parked re-matches.
 - A request with opcode 11 to 15 that reaches the slice is answered with
   ``ERROR`` and takes no slot.
 - ``RECALL`` goes for the held copy with the lowest index that has not
@@ -451,12 +447,12 @@ Rules chosen where the specification leaves a choice
 Size
 ----
 
-Yosys generic synthesis of the slice at ``ENTRIES`` = 40 gives 52,774
-cells with 10,358 flops. Mapped to ASAP7 RVT at the typical corner, with
+Yosys generic synthesis of the slice at ``ENTRIES`` = 35 gives 50,907
+cells with 10,063 flops. Mapped to ASAP7 RVT at the typical corner, with
 the clock gates that Yosys inserts for groups of four or more flops, the
-same RTL gives about 36,100 cells. Of those, 10,358 are flops and 218 are
-clock gates, and 9,810 of the flops (95%) sit behind a gate. The line
-copies take 3,520 flops, the pending table 2,320, the down-link buffers
+same RTL gives about 34,800 cells. Of those, 10,063 are flops and 203 are
+clock gates, and 9,540 of the flops (95%) sit behind a gate. The line
+copies take 3,520 flops, the pending table 2,030, the down-link buffers
 about 2,200 and the up-link registers about 1,700. These figures come from
 synthesis alone, without placement or scan. They exceed the estimate of
-24,000 cells by about half.
+24,000 cells by about 45%.
