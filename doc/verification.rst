@@ -215,8 +215,12 @@ the findings are those of the design review.
      - DR-1
    * - ``dr2``
      - 40
-     - Triples of RFOs name lines that differ only in bits 0, 1, 39 and
-       40, and random RFOs, writebacks and atomics follow. Then the host
+     - First 56 RFOs of slice 5 go back to back, so that later reads
+       reserve copies while earlier ones wait for data, and 22 RFOs of
+       slice 6 read a window on a node with bit 0 clear. Every line is
+       written back with words 0 and 7 changed, and each ``WRITE`` must go
+       to the node that its line was read from. Triples of RFOs name lines
+       that differ only in bits 0, 1, 39 and 40, and random RFOs, writebacks and atomics follow. Then the host
        holds 50 lines of slice 3 while atomics flow, and reads 14 more
        while it answers ``RECALL`` only after 400 cycles. ``RECALL`` may
        come only with at least 60 copies in use and only once for a held
@@ -241,8 +245,12 @@ the findings are those of the design review.
      - DR-4, R2-5
    * - ``dr6``
      - 60
-     - The remote side holds every ``su_req`` credit through 400 cycles of
-       traffic, then the host holds its response credits, then both hold.
+     - The remote side first keeps the unit without ``su_req`` credit and
+       releases one credit at a time. Two atomics that wait in the top for
+       the same credit must leave in one flit, for a waiting successor with
+       a first issue and for two waiting successors, each pair with one
+       side in slice 6. The remote side then holds every ``su_req`` credit
+       through 400 cycles of traffic, then the host holds its response credits, then both hold.
        All work must complete.
      - back-pressure through credits
      - DR-6
@@ -258,7 +266,9 @@ the findings are those of the design review.
    * - ``reset``
      - 200
      - A request, a writeback and a snoop go in cycle 3 after reset with
-       one snoop-response credit. Reset comes with atomics, RFOs,
+       one snoop-response credit. Snoops to free lines of all eight slices
+       then wait for that one credit, and each must be answered exactly
+       once with its own tag. Reset comes with atomics, RFOs,
        writebacks and snoops outstanding at both partners. Stray
        ``su_rsp`` for idle tags must be dropped with their credit returned.
        Two resets follow in a row, and one comes while the first accesses
@@ -268,9 +278,12 @@ the findings are those of the design review.
    * - ``hazards``
      - 60
      - Bursts on one line in consecutive cycles, writeback then atomic,
-       atomic then writeback, and snoops to a free line, a pending line, a
-       line with waiters, a line in the cycle of its allocating request,
-       a line during its RFO, a held line and a full snoop-hold queue.
+       atomic then writeback, and eight times a writeback with every word
+       changed followed in the next cycle by an atomic of its line, which
+       must leave ``su_req`` after the ``WRITE``. Snoops go to a free
+       line, a pending line, a line with waiters, a line in the cycle of
+       its allocating request, a line during its RFO, a held line and a
+       full snoop-hold queue.
        Then a full table with an RFO and an atomic of one line parked
        behind it, 88 requests to one slice, and 70 operations on two lines
        of one slice.
@@ -334,8 +347,9 @@ Not covered
 - Values of ``ENTRIES`` other than the default of 40.
 - Reserved fields driven to one by the host, and 64-bit operations with
   ``addr[2]`` set.
-- A request and a writeback to one line within 16 cycles of each other,
-  and an RFO of a line whose RFO or writeback is still outstanding.
+- A request followed within 16 cycles by a writeback of its line, a
+  writeback followed by a request of its line 2 to 16 cycles later, and an
+  RFO of a line whose RFO or writeback is still outstanding.
 - More than 63 requests parked in one slice while every line copy is in
   use. A writeback then finds no free slot.
 - The physical findings DR-10 to DR-16, which the flow and its checks

@@ -223,6 +223,28 @@ module rau_tb;
     end
   endtask
 
+  // order of one line's WRITE and its first atomic on su_req
+  reg [41:0] order_line;
+  integer    order_write_cycle;
+  integer    order_atomic_cycle;
+
+  initial begin
+    order_line = 42'd0;
+    order_write_cycle = -1;
+    order_atomic_cycle = -1;
+  end
+
+  always @(posedge clk)
+    if (su_req_valid) begin
+      if (su_req_data[4:1] == OP_WRITE) begin
+        if (su_req_data[79:38] == order_line && order_write_cycle < 0)
+          order_write_cycle = cycle - 1;
+      end else if (order_atomic_cycle < 0
+                   && ((su_req_data[0] && su_req_data[79:38] == order_line)
+                       || (su_req_data[320] && su_req_data[399:358] == order_line)))
+        order_atomic_cycle = cycle - 1;
+    end
+
   always @(posedge clk)
     if (since_reset >= 0) begin
       if (host_rsp_valid)
@@ -935,6 +957,32 @@ module rau_tb;
       writeback(line, 8'b0000_0011, 1'b0, handle);
       wait_quiet(3000);
 
+      // The host model normally keeps 16 cycles between a writeback and a
+      // request of one line. Drop that gap so that the atomic follows its
+      // writeback by one cycle, and shift it through every request buffer
+      // of the top with an extra configuration packet on odd rounds.
+      phase("writeback then atomic on one line in the next cycle");
+      u_host.channel_gap = 0;
+      for (index = 0; index < 8; index = index + 1) begin
+        line = random_line(0, index);
+        rfo(line, handle);
+        if (index % 2 == 1)
+          set_window(0, 1'b1, NODE_A, NATIVE_ALL, WINDOW_LOG2, BASE_0);
+        wait_quiet(1000);
+        order_line = line;
+        order_write_cycle = -1;
+        order_atomic_cycle = -1;
+        writeback(line, 8'hFF, 1'b0, first);
+        tick(1);
+        atomic(OP_ADD, 1'b1, word_addr(line, 0, 0), handle);
+        wait_quiet(3000);
+        if (sent_cycle(first) < 0 || sent_cycle(handle) <= sent_cycle(first))
+          fail("host did not send the writeback ahead of the atomic");
+        if (order_write_cycle < 0 || order_atomic_cycle <= order_write_cycle)
+          fail("atomic left su_req ahead of the WRITE of the writeback sent before it");
+      end
+      u_host.channel_gap = 16;
+
       phase("snoop to a free line");
       snoop(random_line(0, 2), SNOOP_I, 40, handle);
       wait_done(handle, 100);
@@ -1041,12 +1089,83 @@ module rau_tb;
     end
   endtask
 
+  // release exactly one su_req credit that the remote side holds
+  task automatic release_one_credit();
+    begin
+      u_remote.credit_hold = 1'b0;
+      tick(1);
+      u_remote.credit_hold = 1'b1;
+      tick(4);
+    end
+  endtask
+
+  // Two atomics that wait together for one credit must leave in one flit.
+  // The lead line always has a waiting successor, and the other line has
+  // either a waiting successor or a first issue.
+  task automatic pair_in_flit(input integer lead_slice, input integer other_slice, input bit other_waits);
+    integer    first_lead;
+    integer    second_lead;
+    integer    first_other;
+    integer    second_other;
+    integer    flits_before;
+    integer    pairs_before;
+    reg [41:0] lead_line;
+    reg [41:0] other_line;
+    begin
+      lead_line = random_line(0, lead_slice);
+      other_line = random_line(1, other_slice);
+
+      // send the operations that go first
+      atomic(OP_ADD, 1'b1, word_addr(lead_line, 0, 0), first_lead);
+      atomic(OP_ADD, 1'b1, word_addr(lead_line, 1, 0), second_lead);
+      if (other_waits) begin
+        atomic(OP_ADD, 1'b1, word_addr(other_line, 0, 0), first_other);
+        atomic(OP_ADD, 1'b1, word_addr(other_line, 1, 0), second_other);
+      end
+      tick(20);
+      release_one_credit();
+      wait_done(first_lead, u_remote.latency + 100);
+      if (other_waits)
+        wait_done(first_other, u_remote.latency + 100);
+      else
+        atomic(OP_ADD, 1'b1, word_addr(other_line, 0, 0), second_other);
+      tick(20);
+
+      // let both leave on one credit
+      flits_before = u_remote.flits;
+      pairs_before = u_remote.paired_flits;
+      release_one_credit();
+      wait_done(second_lead, u_remote.latency + 100);
+      wait_done(second_other, u_remote.latency + 100);
+      if (u_remote.flits - flits_before != 1 || u_remote.paired_flits - pairs_before != 1)
+        fail("two atomics ready in one cycle did not share a flit");
+    end
+  endtask
+
   task automatic run_dr6();
     integer handle;
     integer index;
     begin
-      start(60, 20000);
+      start(60, 30000);
       native_windows();
+
+      // Spend the unit's credits one request at a time, so that nothing
+      // waits in the top when the pairs are built.
+      phase("atomics waiting together for one su_req credit");
+      wait_quiet(1000);
+      u_remote.credit_hold = 1'b1;
+      while (u_remote.unit_credits > 0) begin
+        atomic(OP_ADD, 1'b1, word_addr(random_line(2, -1), 0, 0), handle);
+        wait_done(handle, 200);
+      end
+      for (index = 0; index < 8; index = index + 1)
+        if (index != 6) begin
+          pair_in_flit(6, index, 1'b1);
+          pair_in_flit(index, 6, 1'b1);
+          pair_in_flit(index, 6, 1'b0);
+        end
+      u_remote.credit_hold = 1'b0;
+      wait_quiet(1000);
 
       phase("remote holds su_req credits");
       u_remote.credit_hold = 1'b1;
@@ -1201,6 +1320,22 @@ module rau_tb;
       first_cycle_accesses();
       wait_quiet(2000);
 
+      // Hold the single credit so that every slice has its answer waiting
+      // in the top when the credits start to flow again.
+      phase("snoop responses of eight slices waiting for one credit");
+      u_host.snprsp_hold = 1'b1;
+      for (index = 0; index < 8; index = index + 1)
+        snoop(random_line(index % 4, index), SNOOP_I, 0, handle);
+      tick(80);
+      u_host.snprsp_hold = 1'b0;
+      for (index = 0; index < 8; index = index + 1)
+        snoop(random_line(index % 4, 7 - index), SNOOP_I, 0, handle);
+      tick(20);
+      u_host.snprsp_hold = 1'b1;
+      tick(60);
+      u_host.snprsp_hold = 1'b0;
+      wait_quiet(2000);
+
       phase("reset with work outstanding at both partners");
       u_host.rsp_grant = MAX_CREDITS;
       busy_mix(600);
@@ -1235,6 +1370,26 @@ module rau_tb;
     end
   endtask
 
+  // pick a line of a slice that differs from the first count lines held
+  reg [41:0] held_lines [0:77];
+
+  function automatic [41:0] distinct_line(input integer window, input integer slice, input integer count);
+    reg [41:0] line;
+    integer    index;
+    bit        repeated;
+    begin
+      repeated = 1'b1;
+      while (repeated) begin
+        line = random_line(window, slice);
+        repeated = 1'b0;
+        for (index = 0; index < count; index = index + 1)
+          if (held_lines[index] == line)
+            repeated = 1'b1;
+      end
+      distinct_line = line;
+    end
+  endfunction
+
   task automatic run_dr2();
     integer handle;
     integer index;
@@ -1245,6 +1400,26 @@ module rau_tb;
       start(40, 30000);
       native_windows();
       u_host.recall_delay = 80;
+
+      // Read the lines of slice 5 back to back so that the later reads
+      // reserve copies while the earlier ones still wait for their data.
+      phase("56 lines of slice 5 and 22 of slice 6 held, then written back");
+      for (index = 0; index < 56; index = index + 1) begin
+        held_lines[index] = distinct_line(index % 4, 5, index);
+        rfo(held_lines[index], handle);
+      end
+      for (index = 56; index < 78; index = index + 1) begin
+        held_lines[index] = distinct_line(1, 6, index);
+        rfo(held_lines[index], handle);
+      end
+      wait_quiet(3000);
+      if (u_host.held_count() != 78)
+        fail("host does not hold the 78 lines it read");
+      for (index = 0; index < 78; index = index + 1)
+        writeback(held_lines[index], 8'h81, 1'b0, handle);
+      wait_quiet(3000);
+      if (u_host.held_count() != 0)
+        fail("lines of slices 5 and 6 still held after their writebacks");
 
       phase("reads whose lines share every low bit");
       for (index = 0; index < 4; index = index + 1) begin
