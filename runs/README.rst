@@ -63,3 +63,21 @@ slack at FF, and overflow the global router's.
      - none run
      - none run
      - stopped on floorplan faults
+   * - top-02-groute
+     - top
+     - global route (placeholder slice views)
+     - -489
+     - not read
+     - -16.2
+     - 14,609
+     - none run
+     - 41,488 cells in the column, 26.1% of its rows
+   * - slice-05-place
+     - slice
+     - detailed placement
+     - -1,036
+     - -1,294
+     - -8.8 (ideal clocks)
+     - none run
+     - none run
+     - 52.9% of 22,538 um2

@@ -62,6 +62,11 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
 
+# Strip the synthesis buffers at the floorplan instead of repairing timing there.
+# Repair on the unplaced, unbuffered netlist saw -10 ns and ran over ten minutes for
+# nothing; placement rebuffers the nets.
+export REMOVE_ABC_BUFFERS = 1
+
 # Placement
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
