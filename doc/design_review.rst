@@ -9,13 +9,14 @@ passed on the current design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 6 34 8 26 14 12
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - state
    * - DR-1
      - A gated slice gets one request. The gate opens for one edge, the
        registered ``idle_req`` still reads high, and the request sits in
@@ -26,6 +27,7 @@ passed on the current design.
        without load with ``idle_req`` high. ``idle_req`` counts the input
        registers as busy and resets low.
      - bench run ``test=dr1``
+     - passed (bench, e0ca99c)
    * - DR-2
      - Copies indexed by pending entry keep an RFO's entry until the
        writeback, so a host holding 33 RFO lines stops every slice. Freeing
@@ -34,6 +36,7 @@ passed on the current design.
      - Entries free when the line leaves for the host. Copies live in a
        64-line pool and are never replaced (see R2-2 and R2-3).
      - bench run ``test=dr2``
+     - passed (bench, e0ca99c)
    * - DR-3
      - Random addresses load slices unevenly, and an in-order ``host_req``
        with no parking gives 0.54 to 0.57 operations a cycle.
@@ -42,6 +45,7 @@ passed on the current design.
        ``ENTRIES`` is sized with the reference model.
      - sizing table in the sizing document; bench run ``test=workload``
        (``ops_per_kcycle`` at least 640)
+     - passed: 646 (bench, e0ca99c)
    * - DR-4
      - Writebacks to seven slices fill ``su_req``, and a miss to the
        eighth leaves in cycle 14.
@@ -49,6 +53,7 @@ passed on the current design.
      - First-issue requests win the flit packer. Other scale-up requests
        get at least one flit in four cycles.
      - bench run ``test=dr4`` with its 10-cycle assertion
+     - passed: 10 cycles at worst (bench, e0ca99c)
    * - DR-5
      - An operation that the window lacks needs two round trips, so 0.64
        cannot hold for it.
@@ -56,6 +61,7 @@ passed on the current design.
      - The target is stated for native operations. The emulated figure is
        reported beside it.
      - bench runs ``test=workload`` and ``test=emulated``
+     - passed: 646 native, 307 emulated
    * - DR-6
      - A slice holds a remote response until it has up-link credit, the
        response loop backs up into the remote side, and the unit deadlocks.
@@ -63,6 +69,7 @@ passed on the current design.
      - A remote response is taken into its entry in one step and never
        waits for up-link credit.
      - message model; bench run ``test=dr6``
+     - passed (model and bench)
    * - DR-7
      - The top leaves reset before its slices, so credits granted at once
        reach a slice in reset and are lost.
@@ -70,6 +77,7 @@ passed on the current design.
      - The top grants a slice its credits, and ends the forced gate
        opening, from a copy of that slice's reset delayed by two cycles.
      - bench run ``test=reset``
+     - passed (bench, e0ca99c)
    * - DR-8
      - After a reset in mid-traffic, late responses match reused tags.
      - serious
@@ -78,6 +86,7 @@ passed on the current design.
        only after dropping them all. The plan's epoch bit was dropped
        (R2-4). A response to an entry that is not waiting is dropped.
      - bench run ``test=reset``
+     - passed (bench, e0ca99c)
    * - DR-9
      - A retry read the live window, so a compare-swap loop could move to
        another node after a configuration packet.
@@ -85,33 +94,39 @@ passed on the current design.
      - Each request carries its window's node and native mask on the
        224-bit down-link.
      - bench run ``test=dr9``
+     - passed (bench, e0ca99c)
    * - DR-10
      - The stock abstract blocks M6 over a slice, and about 4,100 planned
        wires of the top have no path.
      - serious
      - The slice abstract blocks M1 to M5 and shows only its M6 straps.
      - first top-level global route; floorplan check
+     - open: the top routes over the slices, but with placeholder views and 14,609 overflow (top-02-groute)
    * - DR-11
      - 35% SLVT leaks 3.7 mW and breaks both idle power ratios.
      - serious
      - RVT first, LVT for logic, SLVT by swap only, about 10%.
      - power runs at SS from the idle, two-slice and workload activity
+     - open: no power run yet
    * - DR-12
      - The 69 by 227 um strip leaves 0.141 um2 a cell at 52%.
      - serious
      - Grid and outline derived again from the trial slice area.
      - trial placement of the slice; utilization check
+     - passed: strip re-derived, 52.9% placed (slice-05-place)
    * - DR-13
      - Slices 2 and 3 lie 365 um from the clock root, so 150 ps of
        latency cannot be met.
      - minor
      - Target 220 ps, equal for all eight slices.
      - top-level clock tree latency report
+     - open: no clock tree yet
    * - DR-14
      - 1,230 scale-up pins on M5 and M7 alone need 120 um of edge.
      - minor
      - Pins on alternate M3, M5 and M7 tracks within the column.
      - floorplan check
+     - open: pins placed so, no top check yet
    * - DR-15
      - A slice of 72,000 cells passes the size check while not fitting
        its strip.
@@ -119,12 +134,14 @@ passed on the current design.
      - None. The planned cells are a ceiling. The floorplan is held by the
        utilization check at 52%.
      - utilization check in CI
+     - passed: 52.9% in the slice check
    * - DR-16
      - The ``idle_req`` path to the gate had about 200 ps of slack, not
        350 ps.
      - minor
      - Budget restated at about 200 ps.
      - slack of that path in the top's and the flat timing reports
+     - open: no clock tree yet
    * - R2-1
      - Two parked requests to one line get separate entries and run at
        the same time.
@@ -132,6 +149,7 @@ passed on the current design.
      - A parked request is matched again when it is offered an entry, and
        every arrival parks behind any parked request.
      - pipeline model; bench run ``test=hazards``
+     - passed (model and bench)
    * - R2-2
      - Two RFO responses for lines that share a direct-mapped copy index
        overwrite each other before the first is sent.
@@ -139,6 +157,7 @@ passed on the current design.
      - An RFO reserves a free copy from a free list when it allocates.
        Copies are found by tag match.
      - pipeline model; bench run ``test=dr2``
+     - passed (model and bench)
    * - R2-3
      - A writeback whose copy was replaced writes all eight words, erasing
        another node's update, and has no known destination.
@@ -148,6 +167,7 @@ passed on the current design.
        are free. An RFO with no free copy waits in the slice's request
        buffer (parking it deadlocks, see M-1).
      - message model; bench run ``test=dr2``
+     - passed (model and bench)
    * - R2-4
      - One epoch bit accepts a stale response after two resets, and a
        reset flop has the same value after every reset.
@@ -155,6 +175,7 @@ passed on the current design.
      - The remote side grants ``su_req`` credits after a reset only once
        it has dropped every earlier response. No epoch bit.
      - bench run ``test=reset`` with two resets in a row
+     - passed (bench, e0ca99c)
    * - R2-5
      - A miss queued behind its own slice's writeback waits up to 16
        cycles.
@@ -162,6 +183,7 @@ passed on the current design.
      - First-issue requests have their own up-link class, and beats of
        different classes interleave in both directions.
      - bench run ``test=dr4``
+     - passed (bench, e0ca99c)
    * - M-1
      - Message model: an RFO parked for want of a line copy, with the
        writeback that would free a copy parked behind it. Nothing moves.
@@ -169,6 +191,7 @@ passed on the current design.
      - An RFO reserves its copy when it reaches the table, and with no free
        copy it stays in the request buffer with its credit held.
      - message model run ``messages_lines``; bench run ``test=dr2``
+     - passed (model and bench)
    * - M-2
      - Pipeline model: a snoop held on an entry that frees in the same
        cycle is never answered.
@@ -176,12 +199,14 @@ passed on the current design.
      - An entry advances or frees only as a table event, taken after
        writebacks and before requests.
      - pipeline model run ``pipeline_table``; bench run ``test=hazards``
+     - passed (model and bench)
    * - M-3
      - Pipeline model: a request appended to an entry that frees in the
        same cycle is lost.
      - serious
      - As M-2.
      - pipeline model run ``pipeline_table``; bench run ``test=hazards``
+     - passed (model and bench)
    * - M-4
      - Pipeline model: a miss queued behind an RFO that waits for a copy,
        or behind other messages for the table, leaves after more than 10
@@ -190,3 +215,4 @@ passed on the current design.
      - The bound's conditions name a free copy for an RFO and no earlier
        message waiting for the slice's table.
      - pipeline model run ``pipeline_one_entry``; bench run ``test=dr4``
+     - passed (model and bench)

@@ -78,6 +78,6 @@ slack at FF, and overflow the global router's.
      - -1,036
      - -1,294
      - -8.8 (ideal clocks)
-     - none run
+     - none
      - none run
      - 52.9% of 22,538 um2

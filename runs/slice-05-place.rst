@@ -63,9 +63,17 @@ the RTL: keep a registered slot-available flag, and compare the copy tags
 a cycle ahead while the message waits in its link buffer, so that the
 allocate cycle holds only the entry tag match.
 
+.. figure:: slice-05-place.png
+
+   The placed slice: the four SRAMs along the west edge, the wait list on
+   top, pins facing east into the logic.
+
+The global route estimate of ``make slice-report`` used 40.4% of the M2 to
+M5 resources with no overflow::
+
+    Total          2111699        853063           40.40%             0 /  0 /  0
+
 Not run
 -------
 
-No clock tree, routing, scan insertion or power analysis. The layout
-picture of run 03 still shows the placement, since the strip and macro
-positions are unchanged.
+No clock tree, detailed routing, scan insertion or power analysis.

@@ -13,7 +13,7 @@ bench and models, with the slice placed on its strip and the top placed and
 globally routed on its L. Timing is not met at either level, and no level has
 a clock tree or detailed routing yet. `signoff/pending` lists every miss.
 
-![Placed slice](runs/slice-03-place.png)
+![Placed slice](runs/slice-05-place.png)
 
 ## Targets and results
 
