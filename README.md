@@ -79,4 +79,15 @@ Each stage is redone when the content of its inputs changes.
 
 ## Open items
 
-Every miss stands in `signoff/pending` or `tb/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure. The main ones:
+
+- The slice misses 1.0 GHz by about 1 ns at placement. The allocate cycle
+  holds the free-slot pick, the message select and the 64-copy tag compare
+  one behind the other, and needs another pipeline stage.
+- The top misses by about 0.5 ns at global route, on the fanout of the
+  scale-up response queue's read pointer, and its route overflows where
+  the host response and writeback wires turn west over slice 5.
+- The slice's bench catches 80% of its mutants, against 85%.
+- Scan, clock trees, routing, hand-off views, power, IR drop, DRC and LVS
+  have not been run at either level, and `make signoff` does not exist
+  yet.
