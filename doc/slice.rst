@@ -915,9 +915,8 @@ as it can, without the resizer, and routes only what changed:
 You choose the steps with ``ECO_STEPS`` (default ``setup hold ties
 clocks``). When the ECO has made threshold swaps alone, nothing is routed,
 the fill stays, and the database is written with every wire as it was.
-The slice's settings (``flow/slice/config.mk``) set ``ECO_STEPS`` to
-``setup`` until the routed steps finish in reasonable time, so
-``make slice-eco`` makes the threshold swaps alone.
+The slice's settings (``flow/slice/config.mk``) give every step, so
+``make slice-eco`` routes the changed nets as described below.
 
 The margins are these:
 
@@ -993,9 +992,32 @@ while every other net is held as it is:
 #. Every frozen net gets its wire, its guides and its signal status back.
    A checksum of each wire is compared with the one taken before it was
    frozen, and the stage fails if any differs.
-#. The antenna check runs as in the flow, the rows are filled with the
-   fill cells of every threshold, the supplies are connected, and the
-   result is written and timed on its extracted wires.
+#. The antenna check runs as in the flow.
+#. The corner check (below) looks for frozen nets that a routed net faces
+   corner to corner closer than the convex corner spacing. If it finds
+   any, the routed nets and the nets found lose their wires and guides,
+   the database is written to ``eco_reroute.odb``, and a new session
+   (``5_4_eco_route_2.log``, and so on) routes them from the first step,
+   with every other net frozen. After ``ECO_CORNER_ROUNDS`` such rounds
+   with findings left, the stage fails.
+#. The rows are filled with the fill cells of every threshold, the
+   supplies are connected, and the result is written and timed on its
+   extracted wires.
+
+The corner check reads the technology LEF's convex corner spacing of each
+layer from ``ECO_CORNER_SPACING`` (0.020 um on M2 and M3, 0.040 um on M4
+to M7). Two rectangles of different nets on one layer face corner to
+corner when neither gap between them is negative and one is positive.
+They are too close when both gaps are under the spacing, one of the two
+facing corners is a convex corner of its net's shapes on that layer, and
+the other is a vertex of its net's shapes. The rectangles are the wire's
+segments, its vias' boxes on the routing layers and the router's patches.
+On the database of the trial route (run slice-13-eco-route) the check,
+given each of the three new nets of sign-off's findings alone, found
+exactly the four pairs that sign-off's routing check reported there.
+Versions that asked for no corner, or for a convex corner on one side
+alone, also found pairs that sign-off does not report there, such as
+``u_control/u_pending/_09485_`` against ``_03373_`` on M2.
 
 The router never routes a special net and takes its shapes as fixed, so
 its workers find nothing to rip up outside the changed nets. Its first
@@ -1019,6 +1041,16 @@ Note these limits of the tools, which decided how the script is built:
   every frozen net that was still attached (all 58,204 checksums differed
   in the first trial), so the wires are detached for the route.
 - The router stops with DRT-0218 on a special net that has guides.
+- The router does not hold a new wire to the convex corner spacing
+  against a frozen shape: the first trial route had four such
+  violations, which sign-off's routing check found (run
+  slice-13-eco-route). Leaving the 11,405 nets whose guides come within
+  2 um of a changed pin unfrozen gave 2,201 violations after the first
+  pass, so only the nets that the corner check finds are routed again.
+- A second ``global_route`` and ``detailed_route`` in the same session
+  stopped with DRT-0218 on each net that the corner check had found,
+  with or without their old guides, so each round runs in a session of
+  its own.
 - With pin access stored for the untouched cells and none for the new and
   swapped ones, the router finished and then stopped with signal 11 in
   ``dbITerm::setAccessPoint`` while it wrote its result.
@@ -1068,8 +1100,15 @@ Report and settings
    * - ``nets frozen``
      - the nets held during the route, the nets that the route session
        routed, and its time
+   * - ``corner check after route``
+     - the nets routed in that session, the frozen nets found closer than
+       the corner spacing, and each finding with its layer, nets, gaps
+       and place
+   * - ``route``
+     - the nets of the next round
    * - ``detailed route violations``
-     - the router's count after the ECO, from ``eco_drc.rpt``
+     - the router's count after the ECO's last route, from
+       ``eco_drc.rpt``
 
 The stage fails, and ``slice-final`` does not run, when an input is
 missing, when a command fails, when a frozen net's wire changed, or when
@@ -1103,6 +1142,12 @@ These settings change the inputs:
      - a folder with one ``CORNER.spef`` for each corner in ``CORNERS``
        (such as sign-off's ``parasitics`` folder), read in place of the
        first extraction
+   * - ``ECO_CORNER_SPACING``
+     - none, required when nets are routed
+     - each routing layer and its convex corner spacing in microns
+   * - ``ECO_CORNER_ROUNDS``
+     - none, required when nets are routed
+     - the routes after the first that the corner check may ask for
 
 Results on the slice of run slice-13-route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

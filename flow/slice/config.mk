@@ -168,11 +168,16 @@ export PRE_FINAL_REPORT_TCL  = $(SLICE_FLOW)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_post.tcl
 
 # Timing ECO
-# The routed slice gets the ECO's threshold swaps alone, which keep every wire. Its hold
-# delay cells, tie folding and clock sink moves need a detailed route, whose first pass
-# visits the whole slice however few nets change: 30% after 37 minutes on four threads,
-# with 1,257 violations, when it was stopped (doc/slice.rst).
-export ECO_STEPS = setup
+# The routed slice gets threshold swaps for setup, delay cells for hold at FF, tied cells
+# folded and clock sinks moved onto a leaf net (flow/common/eco.tcl). The changed nets are
+# routed with every other wired net frozen (flow/common/eco_route.tcl), since the router's
+# first pass over the whole slice took 37 minutes for 30% on four threads. The router does
+# not hold new wires to the convex corner spacing against frozen shapes, so the ECO routes
+# again with the frozen nets that a new wire faces closer than that spacing, whose values
+# per layer are the technology LEF's LEF58_CORNERSPACING properties, in microns.
+export ECO_STEPS           = setup hold ties clocks
+export ECO_CORNER_SPACING  = M1 0.018 M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040
+export ECO_CORNER_ROUNDS   = 3
 
 # GDS
 # The fakeram7 macros have a LEF and Liberty but no layout, so their cells stay empty in the
