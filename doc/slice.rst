@@ -1050,7 +1050,16 @@ Note these limits of the tools, which decided how the script is built:
 - A second ``global_route`` and ``detailed_route`` in the same session
   stopped with DRT-0218 on each net that the corner check had found,
   with or without their old guides, so each round runs in a session of
-  its own.
+  its own. Each session waits for the one that it starts, so after four
+  routes five sessions hold the slice in memory at once. In run
+  slice-13-eco-final the kernel killed a detailed route of the top
+  (25 GB) that ran beside them for lack of memory; the ECO's sessions
+  were not measured. Looping over the route sessions from the ECO's
+  first session would keep two alive, and has not been written.
+- The corner check's findings fell from 4 to 2, 1 and 0 over four routes
+  in run slice-13-eco-final, the most that ``ECO_CORNER_ROUNDS = 3``
+  allows, so a route with other thread counts or inputs may end the
+  stage with findings left.
 - With pin access stored for the untouched cells and none for the new and
   swapped ones, the router finished and then stopped with signal 11 in
   ``dbITerm::setAccessPoint`` while it wrote its result.

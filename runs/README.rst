@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record in this folder.
 ``signoff.csv`` holds the figures of the last full sign-off run of each
-level, written by ``signoff run --record`` (run slice-13-eco for the
+level, written by ``signoff run --record`` (run slice-13-eco-final for the
 slice). The table
 gives the figures of each. Slack is the worst setup slack at the SS corner
 with 5% derate and 30 ps uncertainty, TNS its total, hold the worst hold
@@ -183,6 +183,15 @@ slack at FF, and overflow the global router's.
      - 0 (global route)
      - 4,256 after the router's third pass (27,568 after the first)
      - 55% of the 24,715 um2 core (13,563 um2 of cells)
+   * - slice-13-eco-final
+     - slice
+     - every ECO step with the frozen-net route and the corner check (four routes), final, GDS, views and full sign-off: SIGNOFF PASS, 27 checks
+     - -6.8 (flow's extraction, 3 endpoints), +4.1 (sign-off)
+     - 0.00 (sign-off)
+     - +0.84 (sign-off)
+     - as run slice-13-route
+     - 0 router violations, sign-off's routing and DRC pass
+     - 8,806 um2 of cells (sign-off)
    * - slice-13-eco-route
      - slice
      - trial: every ECO step with the frozen-net route, final, GDS, sign-off of lock, routing, slack, clocks and electrical (routing FAIL on 4 corner spacing violations; the rest pass)

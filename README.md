@@ -8,20 +8,17 @@ a remote fetch-and-op, compare-swap or line read on the scale-up link. It is
 built in ASAP7 at 1.0 GHz as a top level, `rau_top`, with eight hardened copies
 of one pending-table slice, `rau_slice`, and 32 SRAM macros.
 
-**State: not signed off.** Both levels are at full size with scan. The
-slice's last route (run slice-13-route, with the ECO of run
-slice-13-eco) has no router violation, a GDS, hand-off views and a scan
-shift simulation that passes on its final netlist. Its full `signoff run`
-ends in SIGNOFF OPEN: 24 checks pass, among them routing, DRC, LVS,
-equivalence, gate-level simulation, IR drop, power and setup (+5.9 ps),
-and three are open with one miss each (hold at FF by 6.2 ps at one scan
-input, one clock pin's slew at TT, and the loads of one tied inverter).
-The slice RTL is frozen (runs/rtl-freeze-slice.rst). The top has a clock
-tree and a global route on the routed slice's views (runs top-18-cts and
-top-19-groute) and no detailed route.
-`signoff/pending` lists every miss with its figure.
+**State: the slice is signed off, the top is not.** Both levels are at
+full size with scan. The slice's last route (run slice-13-route, with
+the routed ECO of run slice-13-eco-final) ends its full `signoff run` in
+SIGNOFF PASS: 27 checks pass, among them routing, DRC, LVS, equivalence,
+gate-level simulation, IR drop, power, setup (+4.1 ps at SS) and hold
+(+0.84 ps at FF). The slice RTL is frozen (runs/rtl-freeze-slice.rst).
+The top has a clock tree and a global route on the routed slice's views
+(runs top-18-cts and top-19-groute); its first detailed route is in run
+top-21-route. `signoff/pending` lists every miss with its figure.
 
-![Routed slice](runs/slice-13-route.png)
+![Routed slice](runs/slice-13-eco-final.png)
 
 ## Targets and results
 
@@ -36,7 +33,7 @@ top-19-groute) and no detailed route.
 | flops behind clock gates | at least 90% | slice 91.5% (90 late-enabled flops left out on purpose), top 94.2% | the same syntheses |
 | slice utilization | 52% | 51.8% on the 92.88 um strip | `make slice-check`, ae4e2a2 |
 | slice setup slack at placement, SS, 5% derate | at least -50 ps for the trial | -135 ps register to register | runs/slice-07-place |
-| slice setup slack after the clock tree, SS | 0 | -42.9 ps after the tree, +8.7 ps after global route and leakage recovery, -14.3 ps on the routed slice, +5.5 ps after 19 threshold swaps in the ECO (flow's extraction, `scan_en` low) and +5.9 ps in sign-off; hold at FF -6.2 ps at 1 endpoint | runs/slice-13-route, runs/slice-13-eco |
+| slice setup slack after the clock tree, SS | 0 | -42.9 ps after the tree, +8.7 ps after global route and leakage recovery, -14.3 ps on the routed slice; after the routed ECO (19 threshold swaps, 13 hold delay cells, a tie fold, a clock sink move) -6.8 ps in the flow's extraction and +4.1 ps in sign-off, with hold at FF +0.84 ps | runs/slice-13-route, runs/slice-13-eco-final |
 | slice clock insertion delay, SS | 180 ps (plan) | 374 ps mean after the tree (343 to 398 ps), 390 ps after global route | runs/slice-13-route |
 | top setup slack, SS | at least -50 ps for the trial | routed slice's views: -712.9 ps after the tree at slice 7's scan outputs and -196.2 ps at its up-link captures, -1,216.7 ps and -612.2 ps at the route stage's global route with 3,415 overflow, no host input among the ten worst; placeholder views: -176.7 ps after the tree at the west notch inputs, -187.6 ps at global route with 5,658 overflow | runs/top-18-cts, runs/top-19-groute, runs/top-16-cts, runs/top-17-groute |
 | top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 320 to 348 ps after the tree on the routed slice's views (200 to 231 ps at FF), registers up to 48 ps off at SS and 79 ps at FF; 339 to 509 ps at global route, where the wires to the pins take M2 and M4 | runs/top-18-cts, runs/top-19-groute |
@@ -47,8 +44,8 @@ top-19-groute) and no detailed route.
 | SLVT share | at most 35% | slice 1.1% after global route (652 of 61,013 cells), 0% placed at both levels | runs/slice-13-route; `make check-threshold`, placed databases of 2f3269a |
 | idle and two-slice power | at most 15% and 40% of full load | 12.2% and 34.6% on the globally routed slice, 9.3% and 32.3% after leakage recovery (estimates, placement views with ideal clocks) | `make check-power-ratio`, runs/slice-10-leakage |
 | static IR drop at 1.25 times full load | 3% per rail, shared 1% slice and 2% top | slice 1.28% (VSS) on the globally routed slice, over its share, top 1.04% (estimates, with no drop read at no load); signoff's own drop on the routed slice at full load was 3.51% (VSS) against 0.8% at the wait list's SRAM in run slice-12-route and is 0.50% (VSS) and 0.48% (VDD) in run slice-13-route | `make check-ir-margin`, doc/own_checks.rst, runs/checks-01-ir-offset, runs/slice-12-route, runs/slice-13-route |
-| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, kit DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-13-route); top: not reached | runs/slice-13-route, `signoff run` slice-13 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN in run slice-13-eco: 24 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +5.9 ps, IR drop 0.50%, power 16.3 mW among them); slack (hold -6.2 ps at FF, one endpoint), clocks (70.3 ps at one pin at TT) and electrical (36 loads of one tied inverter) open | runs/slice-13-eco, `signoff run` slice-13-eco |
+| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-13-eco-final); top: see run top-21-route | runs/slice-13-eco-final, `signoff run` slice-13-eco-final |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in run slice-13-eco-final: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +4.1 ps at SS, hold +0.84 ps at FF, clock slew 44.1 ps at TT, IR drop 0.50%, power 16.28 mW among them); SIGNOFF OPEN before the routed ECO (run slice-13-eco) | runs/slice-13-eco-final, `signoff run` slice-13-eco-final, commit of that record |
 
 Figures from runs on placeholder slice views, on placement parasitics or
 on the SRAM macros' typical-only model are estimates. The runs
@@ -115,19 +112,17 @@ Each stage is redone when the content of its inputs changes.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The slice meets setup in sign-off (+5.9 ps, run slice-13-eco) after
-  the ECO's 19 threshold swaps, but three misses stay open, one each:
-  hold at FF by 6.2 ps at a scan input fed straight from another line
-  copy, 70.3 ps of clock slew at TT at `copy_undo_q`, the one sink of a
-  branch net, and 36 pins at up to 0.542 ns behind an inverter of a tied
-  input. The ECO's incremental mode mends all three with 14 new cells and
-  a clock sink move, and its route session, which freezes every untouched
-  net, routes the 29 changed nets in 8 minutes. In that trial sign-off
-  passes slack, clocks and electrical but finds four corner spacing
-  violations between new and frozen wires, which the router does not see
-  (run slice-13-eco-route). The slice's settings therefore run the
-  threshold swaps alone for now (doc/slice.rst). The slice's clock insertion delay is 390 ps at SS
-  against the plan's 180 ps.
+- The slice is signed off (run slice-13-eco-final) with thin margins:
+  setup +4.1 ps at SS and hold +0.84 ps at FF. Sign-off's notes on
+  closing report hold inside a block 4 to 6 ps worse in flat timing than
+  alone, and flat timing has not been run on this slice. Its ECO routes
+  the changed nets with every other net frozen and then routes again the
+  frozen nets that its own corner check finds too close to a new wire;
+  in this run that took four routes, the most that its setting allows,
+  and the nested route sessions hold the slice in memory up to five
+  times (doc/slice.rst, Timing ECO). The slice's clock insertion delay
+  is 390 ps at SS against the plan's 180 ps, and its final utilization
+  55.3% against 52 +- 3%.
 - On the views of the routed slice of run slice-13-route the top misses
   by 712.9 ps after its clock tree at slice 7's scan outputs, which keep
   a 500 ps outside budget, and by 196.2 ps at slice 7's up-link captures
