@@ -25,9 +25,9 @@ model = ["rtl/sim/fakeram7_64x28.v"]
 
 [[macro]]
 name = "rau_slice"
-lef = "build/views/rau_slice.lef"
+lef = "build/flow/results/asap7/rau_slice/base/rau_slice.lef"
 gds = "build/flow/results/asap7/rau_slice/base/6_final.gds"
-lib = { slow = "build/views/rau_slice_slow.lib", typical = "build/views/rau_slice_typical.lib", fast = "build/views/rau_slice_fast.lib" }
+lib = { slow = "build/flow/results/asap7/rau_slice/base/rau_slice_slow.lib", typical = "build/flow/results/asap7/rau_slice/base/rau_slice_typical.lib", fast = "build/flow/results/asap7/rau_slice/base/rau_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
