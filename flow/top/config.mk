@@ -139,7 +139,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 
 # Detailed route
 # The router's iterations are bounded, so a congested route ends with its violations counted.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Its first pass over the top with the global route's overflow took 16 minutes for 10% on
+# eight threads (run top-21-route), and each further pass visits the whole top again, so the
+# first full route of the top stops after that pass.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # Final report
 # Parasitics are read at each corner, and the routed top gets its figures and pictures.
