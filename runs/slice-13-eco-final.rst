@@ -35,6 +35,7 @@ Run
 
     make slice-views FLOW_CORES=6
     signoff run signoff/rau_slice.toml -j 6 --record --out build/signoff/slice-13-eco-final
+    make scan-shift-slice SCAN_STAGE=6_final SCAN_JOBS=2
 
 Two earlier attempts stopped in the second route with DRT-0218 (guide not
 connected to the design) on each net found, first with their old guides
@@ -88,7 +89,16 @@ The final report (``slice_final.txt``)::
     router violations: 0
     antenna violations: 0
 
-Its setup line (-705.7 ps) times the shift paths at the functional clock,
+The scan shift simulation on the final netlist passed::
+
+    Shifting 4 chains for 5178 cycles, longest chain 2581 flops
+    PASS chain 0: 2580 flops, 2598 bits out as shifted in
+    PASS chain 1: 2581 flops, 2597 bits out as shifted in
+    PASS chain 2: 2580 flops, 2598 bits out as shifted in
+    PASS chain 3: 2581 flops, 2597 bits out as shifted in
+    SCAN SHIFT PASS: 4 chains
+
+The final report's setup line (-705.7 ps) times the shift paths at the functional clock,
 since the flow's SDC leaves ``scan_en`` free; sign-off times each mode
 with its own constraints.
 
