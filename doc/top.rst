@@ -731,6 +731,14 @@ inputs change:
      - parasitics at each corner, final reports, GDS
      - ``final_pre.tcl``, ``final_post.tcl``, ``route_image.tcl``
 
+The detailed route stops after the router's first pass
+(``DETAILED_ROUTE_END_ITERATION = 0``; the router counts its passes from 0
+and stops after the one named, so 1 gave two passes). That pass took 80
+minutes on nine threads and left 30,404 violations (run top-21-route),
+and each further pass visits the whole top again, so the first route of
+the top leaves the router's violations in place and goes on to GDS and
+sign-off with them counted.
+
 ``make top-groute`` is the trial global route of the placed top, with the
 congestion map and the wiring table of the column's edges. It does not
 feed the back end. With ``TRIAL_ROUTE_ROUNDS=0`` it routes once without
