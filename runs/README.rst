@@ -372,3 +372,12 @@ slack at FF, and overflow the global router's.
      - none (stopped)
      - none run
      - 216,611 um2 of cells (flow's figure)
+   * - top-21-route
+     - top
+     - detailed route of the global route of top-19-groute: one pass ended (80 minutes on nine threads, 29.5 GB); the attempt to go on to GDS was cut off with its machine
+     - not read
+     - not read
+     - not read
+     - 30,404 router violations after the first pass
+     - none run
+     - 216,611 um2 of cells (flow's figure)

@@ -15,8 +15,11 @@ SIGNOFF PASS: 27 checks pass, among them routing, DRC, LVS, equivalence,
 gate-level simulation, IR drop, power, setup (+4.1 ps at SS) and hold
 (+0.84 ps at FF). The slice RTL is frozen (runs/rtl-freeze-slice.rst).
 The top has a clock tree and a global route on the routed slice's views
-(runs top-18-cts and top-19-groute); its first detailed route is in run
-top-21-route. `signoff/pending` lists every miss with its figure.
+(runs top-18-cts and top-19-groute). One pass of the detailed router
+over it took 80 minutes and left 30,404 violations, and the attempt that
+was to go on to GDS was cut off with its machine (run top-21-route), so
+the top has no routed database, GDS or sign-off verdict.
+`signoff/pending` lists every miss with its figure.
 
 ![Routed slice](runs/slice-13-eco-final.png)
 
@@ -44,7 +47,7 @@ top-21-route. `signoff/pending` lists every miss with its figure.
 | SLVT share | at most 35% | slice 1.1% after global route (652 of 61,013 cells), 0% placed at both levels | runs/slice-13-route; `make check-threshold`, placed databases of 2f3269a |
 | idle and two-slice power | at most 15% and 40% of full load | 12.2% and 34.6% on the globally routed slice, 9.3% and 32.3% after leakage recovery (estimates, placement views with ideal clocks) | `make check-power-ratio`, runs/slice-10-leakage |
 | static IR drop at 1.25 times full load | 3% per rail, shared 1% slice and 2% top | slice 1.28% (VSS) on the globally routed slice, over its share, top 1.04% (estimates, with no drop read at no load); signoff's own drop on the routed slice at full load was 3.51% (VSS) against 0.8% at the wait list's SRAM in run slice-12-route and is 0.50% (VSS) and 0.48% (VDD) in run slice-13-route | `make check-ir-margin`, doc/own_checks.rst, runs/checks-01-ir-offset, runs/slice-12-route, runs/slice-13-route |
-| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-13-eco-final); top: see run top-21-route | runs/slice-13-eco-final, `signoff run` slice-13-eco-final |
+| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-13-eco-final); top: no routed database or GDS; one pass of the detailed router left 30,404 violations (run top-21-route) | runs/slice-13-eco-final, `signoff run` slice-13-eco-final |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS in run slice-13-eco-final: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +4.1 ps at SS, hold +0.84 ps at FF, clock slew 44.1 ps at TT, IR drop 0.50%, power 16.28 mW among them); SIGNOFF OPEN before the routed ECO (run slice-13-eco) | runs/slice-13-eco-final, `signoff run` slice-13-eco-final, commit of that record |
 
 Figures from runs on placeholder slice views, on placement parasitics or
