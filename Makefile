@@ -149,8 +149,10 @@ signoff-top: slice-views
 	signoff run signoff/rau_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/top
 
 # The test command: function checks, the slice through global placement and its
-# floorplan check, and each level's constraints against the limits
-ci: model-check function-top function-slice slice-place slice-check slice-check-case slice-track-case early-slice early-top
+# floorplan check, each level's constraints against the limits, and the top's floorplan
+# with its pin check
+ci: model-check function-top function-slice slice-place slice-check slice-check-case slice-track-case early-slice early-top \
+    top-check-pins top-check-pins-case
 
 # Scan shift through every chain, on the netlist written from a placed (later final) database
 SCAN_STAGE    ?= 3_place

@@ -126,7 +126,7 @@ passed on the current design.
      - minor
      - Pins on alternate M3, M5 and M7 tracks within the column.
      - floorplan check
-     - open: pins placed so, no top check yet
+     - passed: 1,220 scale-up pins, 466 on M3, 467 on M5 and 287 on M7, all on alternate tracks within the column, request west and response east of ``clk`` (``make top-check-pins`` on the top floorplan, run checks-02-top-pins); the check fails on two pins on neighbouring tracks and one west of the column (``make top-check-pins-case``)
    * - DR-15
      - A slice of 72,000 cells passes the size check while not fitting
        its strip.

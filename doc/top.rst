@@ -775,6 +775,22 @@ analysis leaves it one net. ``place_resize.tcl`` lifts that case for the
 placement repair alone, which builds the scan enable's buffer tree before
 the clock tree.
 
+Scale-up pins
+-------------
+
+The 1,220 bits of ``su_req`` and ``su_rsp`` do not fit on M5 and M7 alone
+within the column's 103 um (design review, DR-14), so ``pins.tcl`` puts
+them on every second track of M3, M5 and M7 under the column, clear of
+the core grid's straps, the request west of ``clk`` and the response
+east of it. ``make top-check-pins`` (``scripts/check_top_pins.tcl``)
+holds the floorplan to that: each bit one pin on the south edge, on one
+of the three layers, centred on a track, within the column, no two pins
+of a layer on one track or on neighbouring tracks, and each channel on
+its side of the clock. It fails when the database, a port or the clock
+pin is missing. ``make top-check-pins-case`` moves one response pin onto
+the track beside another and one request pin 20 um west of the column,
+and expects the check to fail both. Both run in CI.
+
 Placement
 ---------
 

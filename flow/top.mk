@@ -126,3 +126,28 @@ $(TOP_STAMPS)/top-final.done: $(TOP_STAMPS)/top-final.sha
 	$(TOP_ORFS) do-gds
 	@cat $(TOP_REPORTS)/top_final.txt
 	@touch $@
+
+# Hold the scale-up pins to the plan's answer to DR-14: alternate M3, M5 and M7 tracks within
+# the column (scripts/check_top_pins.tcl), on the floorplan or on TOP_PINS_ODB
+TOP_PINS_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+TOP_PINS_ENV  = SLICE_SIZE="$(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' $(SLICE_CONFIG)))" \
+                SLICE_CHANNEL=$(shell sed -n 's/^export SLICE_CHANNEL *?= *//p' $(TOP_CONFIG))
+TOP_PINS_CASE = $(TOP_WORK)/cases/top_pins_crowded
+
+.PHONY: top-check-pins top-check-pins-case
+top-check-pins: top-floorplan
+	$(TOP_PINS_ENV) CHECK_ODB=$(TOP_PINS_ODB) openroad -exit -no_init $(FLOW_ROOT)/scripts/check_top_pins.tcl
+
+# Show the check failing on a top with two scale-up pins on neighbouring tracks and one west
+# of the column
+top-check-pins-case: top-floorplan
+	@mkdir -p $(dir $(TOP_PINS_CASE))
+	$(TOP_PINS_ENV) CASE_INPUT=$(TOP_PINS_ODB) CASE_OUTPUT=$(TOP_PINS_CASE).odb \
+	    openroad -exit -no_init $(FLOW_ROOT)/tests/cases/top_pins_crowded.tcl
+	-$(TOP_PINS_ENV) CHECK_ODB=$(TOP_PINS_CASE).odb openroad -exit -no_init $(FLOW_ROOT)/scripts/check_top_pins.tcl \
+	    > $(TOP_PINS_CASE).log 2>&1
+	@grep '^FAIL' $(TOP_PINS_CASE).log || true
+	@grep -q '^FAIL .* alternate .*su_rsp_data\[0\] and su_rsp_data\[1\]' $(TOP_PINS_CASE).log \
+	    && grep -q '^FAIL .* column .*su_req_valid' $(TOP_PINS_CASE).log \
+	    || { echo "The check did not fail the crowded and the outside pin"; exit 1; }
+	@echo "The check failed the crowded and the outside pin, as it should"

@@ -90,8 +90,9 @@ The test command, which CI runs, is
 
 It runs the reference model's self-test, the function checks of both levels
 (`signoff run --only lock,design,bench,mutants`), the slice through global
-placement with its floorplan check and that check's failing cases, and
-`signoff run --early` on both levels. Other targets:
+placement with its floorplan check and that check's failing cases,
+`signoff run --early` on both levels, and the top's floorplan with its
+scale-up pin check and that check's failing case. Other targets:
 
 | target | what it does |
 | --- | --- |
@@ -103,6 +104,7 @@ placement with its floorplan check and that check's failing cases, and
 | `make slice-leakage` | the route stage's leakage recovery on its own, on a database in the slice's results (`LEAKAGE_INPUT`) |
 | `make scan-shift-slice`, `slice-chain-case` | the shift simulation through every chain, and the chain check and simulation failing on a cut chain |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-groute` | the top flow to a trial global route |
+| `make top-check-pins`, `top-check-pins-case` | the check of the scale-up pins on the top's floorplan (alternate M3, M5 and M7 tracks within the column), and the check failing on two pins on neighbouring tracks and one outside the column |
 | `make top-cts`, `top-route`, `top-final` | the top's clock tree, route and GDS |
 | `make slice-picture ODB=... PNG=...`, `top-picture ODB=... PNG=...` | a layout picture of any slice or top database, such as a stopped run's (doc/slice.rst) |
 | `make bench-cases` | the bench failing on five faulty copies of the slice RTL and one of the top's host receive, for its checks of held snoops, of parked requests, of a request held behind an older writeback and of an atomic and a writeback of one word that match neither serial order (doc/verification.rst) |
