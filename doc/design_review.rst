@@ -101,7 +101,7 @@ passed on the current design.
      - serious
      - The slice abstract blocks M1 to M5 and shows only its M6 straps.
      - first top-level global route; floorplan check
-     - open: the top routes over the slices, but with placeholder views and 12,922 overflow, 96% of it at the column's northeast corner (top-09-place)
+     - open: the top routes over the slices on the abstract of the routed slice, which blocks M1 to M5 and shows its M6 straps, but the route stage's global route keeps 3,415 overflow, 1,772 of it at the column's northeast corner and 1,390 at its northwest top (top-19-groute; 12,922 in top-09-place on placeholder views); one pass of the detailed router left 30,404 violations (top-21-route), and no routed top exists
    * - DR-11
      - 35% SLVT leaks 3.7 mW and breaks both idle power ratios.
      - serious
@@ -120,7 +120,7 @@ passed on the current design.
      - minor
      - Target 220 ps, equal for all eight slices.
      - top-level clock tree latency report
-     - open: the slice pins are reached at 297 to 321 ps at SS with placeholder views and LVT chains, set by slices 2 to 4, 330 to 445 um from ``clk`` (top-12-cts)
+     - open: on the routed slice's views the slice pins are reached at 320.1 to 347.6 ps at SS and 199.9 to 231.1 ps at FF after the tree, set by slices 2 to 4, 330 to 445 um from ``clk`` (top-18-cts), and at 339.1 to 508.5 ps at SS at the route stage's global route, where the wires out to the pins take M2 and M4 (top-19-groute); 297 to 321 ps with placeholder views in top-12-cts
    * - DR-14
      - 1,230 scale-up pins on M5 and M7 alone need 120 um of edge.
      - minor
