@@ -183,6 +183,15 @@ slack at FF, and overflow the global router's.
      - 0 (global route)
      - 4,256 after the router's third pass (27,568 after the first)
      - 55% of the 24,715 um2 core (13,563 um2 of cells)
+   * - slice-14-rebuild
+     - slice
+     - rebuilt from an empty build on a new machine: synthesis through global route repeat run slice-13-route exactly; cut off in the detailed route's first pass with its machine
+     - as run slice-13-route (global route)
+     - as run slice-13-route
+     - -1.3 (global route, 1 endpoint), as run slice-13-route
+     - 0 (global route, 50.53% usage)
+     - none (cut off)
+     - 48,623 cells after synthesis
    * - slice-13-eco-final
      - slice
      - every ECO step with the frozen-net route and the corner check (four routes), final, GDS, views and full sign-off: SIGNOFF PASS, 27 checks
