@@ -743,7 +743,18 @@ sign-off with them counted.
 congestion map and the wiring table of the column's edges. It does not
 feed the back end. With ``TRIAL_ROUTE_ROUNDS=0`` it routes once without
 the ten rounds of overflow removal, in a few minutes instead of about 40,
-which is enough to compare two placements with each other.
+which is enough to compare two placements with each other. Its ten-round
+form takes about 20 minutes on three or four threads on placeholder
+views, and several trials of one placement can run side by side in flow
+variants of their own (``FLOW_VARIANT``, run top-22-trials).
+``flow/top/congestion_regions.py`` sums a congestion report by region
+and by the nets its gcells name, or maps a box by 5 um square.
+``flow/top/clock_wire_trial.tcl`` routes the tree database again with a
+spacing rule on the eight slice clock wires and reports their layers and
+the slice clock pins. A rule on M2 to M4 keeps the pins within 17.3 ps of
+the tree at a first route, but the global router drops such a rule net
+by net while overflow remains (GRT-0273) and runs its rounds again each
+time, so it is not in the flow (run top-22-trials).
 
 Timing repair after placement runs only in ``cts_post.tcl``. The resizer
 puts repeaters for the long slice nets over the slices, where there are

@@ -390,3 +390,12 @@ slack at FF, and overflow the global router's.
      - 30,404 router violations after the first pass
      - none run
      - 216,611 um2 of cells (flow's figure)
+   * - top-22-trials
+     - top
+     - rebuilt from an empty build to the clock tree on placeholder slice views; trial global routes: 25 rounds, the slice clock wire rule on M2 to M4 (dropped by the router, GRT-0273), register order in the strip, wider notch channels, a street at the column's top; none kept
+     - -139.2 after the tree
+     - -2.9 after the tree
+     - -46.5
+     - 2,424 (trial route, ten rounds; 1,621 with 25)
+     - none run
+     - 45,961 cells at synthesis
