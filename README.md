@@ -18,7 +18,9 @@ The top has a clock tree and a global route on the routed slice's views
 (runs top-18-cts and top-19-groute). One pass of the detailed router
 over it took 80 minutes and left 30,404 violations, and the attempt that
 was to go on to GDS was cut off with its machine (run top-21-route), so
-the top has no routed database, GDS or sign-off verdict.
+the top has no routed database, GDS or sign-off verdict. Its global
+route keeps about 2,400 overflow at the seam between the column and the
+upper leg (run top-22-trials).
 `signoff/pending` lists every miss with its figure.
 
 ![Routed slice](runs/slice-13-eco-final.png)
@@ -143,7 +145,22 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   to -612 ps at slice 7's captures and hold at FF to -108 ps. The router
   keeps its clock layers for nets without a leaf, and a spacing rule that
   moved these wires to M6 at a first route stopped the stage's route with
-  GRT-0229 (run top-20-groute).
+  GRT-0229 (run top-20-groute). On M2 to M4 alone the rule holds the pins
+  within 17.3 ps of the tree at a first route, but with overflow left the
+  router drops it net by net (GRT-0273). Trial routes on a rebuilt top
+  (run top-22-trials, placeholder views) put the overflow that ten rounds
+  leave, about 2,400, in the two 10 um openings beside slice 4 over the
+  column's top and where the host wires turn into the column at slice 5's
+  corner; 25 rounds take it to 1,621 only by detours that cost slice 7's
+  up-links 1.1 ns, and neither the strip's register order, wider notch
+  channels nor a street at the column's top moved it. Raising the upper
+  leg by more than 1.4 um would widen the 10.5 um channel between the
+  legs past the 12 um limit.
+- A full rebuild of the slice to sign-off takes about 8.5 hours on this
+  machine, 4 hours 15 minutes of it in the detailed route (runs
+  slice-13-route and slice-14-rebuild); the rebuild repeats the earlier
+  run exactly through global route. The top on the routed slice's views
+  follows it, so the two do not fit one working session together.
 - The order of an atomic and a later writeback of its line is free in
   the interface until the slice's table has taken the atomic, since the
   top lets a writeback pass requests that wait for slice credit to avoid
