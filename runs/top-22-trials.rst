@@ -282,10 +282,11 @@ What it tells
   the upper leg's slices meet the column: the two openings beside slice
   4 and the lowest link pins of slices 3 and 4, and where the host wires
   turn from the channel above slices 5 to 7 into the column's east edge.
-- A change of the floorplan at that seam (the upper leg's slices raised
-  above the column, or slice 4's link pins moved off its lowest corner)
-  is what remains to be tried; each changes the slice's pins or the
-  outline, and neither was tried in this run.
+- The upper leg cannot be raised to open that seam: the channel between
+  the legs is 10.5 um, and the specification allows 12 um between
+  slices. What remains to be tried is at the slices' pins, such as the
+  link pins of slices 3 and 4 starting higher in their lowest 100 um,
+  which needs the slice rebuilt; it was not tried in this run.
 - The slice clock wires keep their rule only on a top without overflow.
 
 Not run
