@@ -392,10 +392,10 @@ slack at FF, and overflow the global router's.
      - 216,611 um2 of cells (flow's figure)
    * - top-22-trials
      - top
-     - rebuilt from an empty build to the clock tree on placeholder slice views; trial global routes: 25 rounds, the slice clock wire rule on M2 to M4 (dropped by the router, GRT-0273), register order in the strip, wider notch channels, a street at the column's top; none kept
-     - -139.2 after the tree
-     - -2.9 after the tree
-     - -46.5
-     - 2,424 (trial route, ten rounds; 1,621 with 25)
+     - rebuilt from an empty build on placeholder slice views to the route stage's global route; trial global routes: 25 rounds, the slice clock wire rule on M2 to M4 (dropped by the router, GRT-0273), register order in the strip, wider notch channels, a street at the column's top; none kept
+     - -139.2 after the tree, -261.4 at global route
+     - -2.9 after the tree, -41.6 at global route
+     - -46.5 after the tree, -51.6 at global route
+     - 2,434 (route stage); trials 2,424 with ten rounds, 1,621 with 25
      - none run
      - 45,961 cells at synthesis

@@ -273,6 +273,37 @@ rows, so the street does not reach it. It sits where the link pins of
 slices 3 and 4 begin at the slices' lowest corner, and hot spot A where
 slice 4's southeast corner meets the column. Neither street was kept.
 
+Route stage global route
+------------------------
+
+At the end the route stage's own global route ran on the tree database,
+with pin access, ten rounds, power recovery and antenna repair, and no
+detailed route::
+
+    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/top/config.mk \
+        WORK_HOME=$PWD/build/flow_top NUM_CORES=8 do-grt
+
+It took 28 minutes on eight threads, 20 of them in the router, and kept
+2,434 overflow, the figure of trial T5 on the same database and settings
+(northeast corner 1,537, northwest top 840 by the report's sums). From
+``top_groute.txt``::
+
+    setup  slow  worst   -261.4 ps, total     -41.6 ns
+    hold   fast  worst    -51.6 ps, total      -4.1 ns
+    failing endpoints: setup 1142, hold 525
+    slew violations 805, capacitance violations 1
+    slow  slice clock pins 327.7 331.1 338.0 285.4 312.9 300.9 308.8 418.5 ps, spread 133.1 ps
+    fast  slice clock pins 226.8 211.5 238.9 190.1 214.7 187.9 210.3 293.3 ps, spread 105.4 ps
+
+The worst endpoints are slice 2's scan outputs against their 500 ps
+budget (-261.4 ps), slice 3's scan inputs (-242.8 ps), the flit packer's
+and the response merge's clock gate enables (-227.1 and -194.8 ps) and
+the writeback queue's inputs (-215.0 ps). Against run top-17-groute, the
+last route stage on placeholder views, before the notch channels had
+rows, the overflow fell from 5,658 to 2,434 and the hold misses at FF
+rose from 409 to 525 endpoints; setup is not comparable, since that run
+timed the scan ports with no outside budget.
+
 What it tells
 -------------
 
@@ -292,7 +323,5 @@ What it tells
 Not run
 -------
 
-The route stage itself (``do-grt``), detailed routing, the top's timing
-at global route with propagated clocks apart from the clock pins above,
-and every check of ``signoff run``. No run here used the routed slice's
+Detailed routing and every check of ``signoff run``. No run here used the routed slice's
 views, which must be rebuilt with the slice (run slice-14-rebuild).
