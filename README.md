@@ -19,8 +19,9 @@ The top has a clock tree and a global route on the routed slice's views
 over it took 80 minutes and left 30,404 violations, and the attempt that
 was to go on to GDS was cut off with its machine (run top-21-route), so
 the top has no routed database, GDS or sign-off verdict. Its global
-route keeps about 2,400 overflow at the seam between the column and the
-upper leg (run top-22-trials).
+route keeps 2,434 overflow on placeholder slice views (run
+top-22-trials) and 3,415 on the routed slice's (run top-19-groute), at
+the seam between the column and the upper leg.
 `signoff/pending` lists every miss with its figure.
 
 ![Routed slice](runs/slice-13-eco-final.png)
