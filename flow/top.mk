@@ -89,7 +89,7 @@ $(TOP_STAMPS)/top-place.done: $(TOP_STAMPS)/top-place.sha
 
 # One global route of the placed top, with its congestion map and slow-corner timing
 $(TOP_STAMPS)/top-groute.sha: $(TOP_STAMPS)/top-place.done flow-always
-	$(call write_manifest,$(TOP_STAMPS)/top-place.sha $(addprefix $(FLOW_ROOT)/flow/top/,groute.tcl images.tcl))
+	$(call write_manifest,$(TOP_STAMPS)/top-place.sha $(addprefix $(FLOW_ROOT)/flow/top/,groute.tcl groute_capacity.tcl images.tcl))
 
 $(TOP_STAMPS)/top-groute.done: $(TOP_STAMPS)/top-groute.sha
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/groute.tcl RUN_LOG_NAME_STEM=5_1_groute
@@ -108,7 +108,7 @@ $(TOP_STAMPS)/top-cts.done: $(TOP_STAMPS)/top-cts.sha
 
 # Global and detailed route, and fill cells
 $(TOP_STAMPS)/top-route.sha: $(TOP_STAMPS)/top-cts.done flow-always
-	$(call write_manifest,$(TOP_STAMPS)/top-cts.sha $(addprefix $(TOP_HOOKS)/,groute_pre.tcl groute_post.tcl), \
+	$(call write_manifest,$(TOP_STAMPS)/top-cts.sha $(addprefix $(TOP_HOOKS)/,groute_pre.tcl groute_capacity.tcl groute_post.tcl), \
 	    $(call top_settings,Final report))
 
 $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.sha

@@ -30,9 +30,13 @@ namespace eval ::geometry {
     # Slice cells as {column leg orientation}, by slice number
     # Slice 4 is mirrored, so that its link leaves by its west edge into the column's top west
     # corner rather than beside the host pins at the inner corner, which overflowed with both
-    # (top-11-place).
+    # (top-11-place). Slice 3 is mirrored too, so that its link leaves by its west edge into
+    # the channel beside slice 2 and comes down over slices 0 and 1 with slice 2's, as the
+    # plan's wiring table has it, rather than into the channel that slice 4's link uses over
+    # the column's west edge, where the two overflowed (top-22-trials; top-23-capacity took
+    # that corner from 828 to 322 overflow units at a trial route).
     variable slice_cells {
-        {0 0 R0} {1 0 R0} {0 1 R0} {1 1 R0} {2 1 MY} {3 0 MY} {4 0 MY} {5 0 MY}
+        {0 0 R0} {1 0 R0} {0 1 R0} {1 1 MY} {2 1 MY} {3 0 MY} {4 0 MY} {5 0 MY}
     }
 
     # Top logic column, from the south edge to the inner corner

@@ -9,6 +9,12 @@ source [file join [file dirname [info script]] geometry.tcl]
 # TRIAL_ROUTE_ROUNDS=0 gives the first route's overflow in a few minutes, which compares two
 # placements at equal effort.
 source $::env(FASTROUTE_TCL)
+# The route stage's capacity outside the rows (groute_capacity.tcl); TRIAL_PLATFORM_CAPACITY=1
+# keeps the platform's quarter everywhere, as the trials before run top-23-capacity had it.
+if {![info exists ::env(TRIAL_PLATFORM_CAPACITY)] || !$::env(TRIAL_PLATFORM_CAPACITY)} {
+    source [file join [file dirname [info script]] groute_capacity.tcl]
+    groute_capacity::apply
+}
 set report_dir $::env(REPORTS_DIR)
 set rounds [expr {[info exists ::env(TRIAL_ROUTE_ROUNDS)] ? $::env(TRIAL_ROUTE_ROUNDS) : 10}]
 puts "Global route of [llength [get_nets *]] nets, $rounds rounds of overflow removal"

@@ -28,3 +28,7 @@ if {[info commands ::repair_antennas_alone] eq ""} {
         return [::repair_antennas_alone {*}$args]
     }
 }
+
+# Hold back less wire room on M4 to M7 than the platform's quarter (groute_capacity.tcl)
+source [file join [file dirname [info script]] groute_capacity.tcl]
+groute_capacity::apply

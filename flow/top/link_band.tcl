@@ -71,7 +71,7 @@ proc free_x {taken y x width limit} {
 }
 
 # Give each link an eighth of the band, west to east in the order of its slice's side
-# Slices 0 to 4 leave the column by its west and north edges and 5 to 7 by its east edge.
+# Slices 0 to 4 reach the column by its west and north edges and 5 to 7 by its east edge.
 lassign [lindex $rows 0] first_y row_low row_high
 set span [expr {($row_high - $row_low) / 8}]
 set placed 0
