@@ -854,8 +854,23 @@ leaves placement 40% of its sites (``column.tcl``). The detailed placer
 ignores it. The host response and writeback pins take the M7 slots nearest
 the inner corner, because their wires cannot be buffered before they reach
 the column. Slice 4 is mirrored, so that its link enters the column's top
-at the west end, beside slice 3's, and not at the inner corner beside the
-host request and snoop wires.
+at the west end, and not at the inner corner beside the host request and
+snoop wires. Slice 3 is mirrored too, so that its link leaves into the
+channel beside slice 2 and comes down over slices 0 and 1 with slice 2's,
+as the plan's wiring table has it, and the channel over the column's
+west edge carries slice 4's link alone (run top-23-capacity: the
+northwest top's overflow fell from 828 to 322 at a trial route).
+
+The global route holds back the platform's quarter of the tracks on M2
+and M3, where the cells' pins are reached, and a tenth on M4 to M7
+(``groute_capacity.tcl``). Most of the top lies over the slices or in
+channels without rows, where only wires run, and 2,480 of the 2,746
+overflow units of run top-22-trials lay there. With both changes the
+route stage's global route kept 926 overflow units on placeholder views,
+against 2,434 (run top-23-capacity). A region adjustment that would have
+kept the quarter in the rows alone was tried and not used, since the
+installed router's resource table then read many times the original
+tracks on every layer.
 
 Interface rules decided here
 ----------------------------

@@ -399,3 +399,12 @@ slack at FF, and overflow the global router's.
      - 2,434 (route stage); trials 2,424 with ten rounds, 1,621 with 25
      - none run
      - 45,961 cells at synthesis
+   * - top-23-capacity
+     - top
+     - placeholder slice views; slice 3 mirrored and a tenth of M4 to M7 held back at global route (kept), three northeast-corner trials (not kept); rebuilt to the route stage's global route
+     - -132.7 after the tree, -365.9 at global route
+     - -2.7 after the tree, -22.7 at global route
+     - -65.5 after the tree, -64.9 at global route
+     - 926 (route stage); trials 949 to 1,201 with the capacity, 2,016 without
+     - none run
+     - 45,961 cells at synthesis
