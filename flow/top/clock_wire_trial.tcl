@@ -11,11 +11,15 @@
 #   TRIAL_ROUTE_ROUNDS  rounds of overflow removal, 0 for a first route alone (default 0)
 #   TRIAL_TAG           name of this trial's report, top_clock_wire_TAG.txt and top_clock_TAG.txt
 #   TRIAL_PIN_ACCESS    1 to run the router's pin access first, as the route stage does (default 0)
+#   TRIAL_RESISTANCE_AWARE  a percentage of critical nets: route with -resistance_aware and
+#                       -critical_nets_percentage of that figure (default: neither)
 # The route's errors stop the script, so a rule that breaks the router fails the trial.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] groute_capacity.tcl]
+groute_capacity::apply
 
 set rule [expr {[info exists ::env(CLOCK_WIRE_RULE)] ? $::env(CLOCK_WIRE_RULE) : "none"}]
 set rounds [expr {[info exists ::env(TRIAL_ROUTE_ROUNDS)] ? $::env(TRIAL_ROUTE_ROUNDS) : 0}]
@@ -47,7 +51,12 @@ if {[info exists ::env(TRIAL_PIN_ACCESS)] && $::env(TRIAL_PIN_ACCESS)} {
     pin_access
     puts [format "pin access %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
 }
-global_route -allow_congestion -congestion_iterations $rounds -verbose \
+set resistance {}
+if {[info exists ::env(TRIAL_RESISTANCE_AWARE)] && $::env(TRIAL_RESISTANCE_AWARE) ne ""} {
+    set resistance [list -resistance_aware -critical_nets_percentage $::env(TRIAL_RESISTANCE_AWARE)]
+}
+puts "Trial $tag: route options '$resistance'"
+global_route -allow_congestion -congestion_iterations $rounds -verbose {*}$resistance \
     -congestion_report_file $::env(REPORTS_DIR)/top_clock_wire_${tag}_congestion.rpt
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 

@@ -135,7 +135,16 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/groute_post.tcl
 
 # Ten rounds of overflow removal take about half an hour on the top, and the route goes on
 # with what overflow is left, so that detailed routing shows where it lies.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion \
+                           -critical_nets_percentage 10
+
+# Layer assignment that weighs each layer's resistance for the critical nets, of which the
+# router counts every clock net. The router keeps its clock layers for clock nets without a
+# leaf, and the slice's clk pin makes each wire from the column out to a slice a leaf, so
+# without it those wires took M2 to M4 and the slice clock pins spread over 153.4 ps at SS
+# at the route stage (run top-23-capacity). With it they ran on M6 and M7 and the pins
+# spread over 61.5 ps, with the overflow unchanged (trial R2 of run top-23-capacity).
+export ENABLE_RESISTANCE_AWARE = 1
 
 # Detailed route
 # The router's iterations are bounded, so a congested route ends with its violations counted.
