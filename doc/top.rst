@@ -750,8 +750,12 @@ variants of their own (``FLOW_VARIANT``, run top-22-trials).
 ``flow/top/congestion_regions.py`` sums a congestion report by region
 and by the nets its gcells name, or maps a box by 5 um square.
 ``flow/top/clock_wire_trial.tcl`` routes the tree database again with a
-spacing rule on the eight slice clock wires and reports their layers and
-the slice clock pins. A rule on M2 to M4 keeps the pins within 17.3 ps of
+spacing rule on the eight slice clock wires, or with the router's
+resistance-aware layer assignment, and reports their layers and the
+slice clock pins. The route stage routes with resistance-aware layer
+assignment for 10% critical nets, which always include the clock nets,
+so that the leaf wires out to the slice clock pins run on M6 and M7
+(run top-23-capacity: pins spread over 61.5 ps at SS, 153.4 ps without). A rule on M2 to M4 keeps the pins within 17.3 ps of
 the tree at a first route, but the global router drops such a rule net
 by net while overflow remains (GRT-0273) and runs its rounds again each
 time, so it is not in the flow (run top-22-trials).

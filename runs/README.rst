@@ -401,10 +401,10 @@ slack at FF, and overflow the global router's.
      - 45,961 cells at synthesis
    * - top-23-capacity
      - top
-     - placeholder slice views; slice 3 mirrored and a tenth of M4 to M7 held back at global route (kept), three northeast-corner trials (not kept); rebuilt to the route stage's global route
-     - -132.7 after the tree, -365.9 at global route
-     - -2.7 after the tree, -22.7 at global route
-     - -65.5 after the tree, -64.9 at global route
+     - placeholder slice views; slice 3 mirrored, a tenth of M4 to M7 held back and resistance-aware layer assignment at global route (kept), three northeast-corner trials (not kept); rebuilt to the route stage's global route
+     - -132.7 after the tree, -365.9 at global route, -136.7 with resistance-aware layers
+     - -2.7 after the tree, -22.7 at global route, -9.3 with resistance-aware layers
+     - -65.5 after the tree, -64.9 at global route, -75.1 with resistance-aware layers
      - 926 (route stage); trials 949 to 1,201 with the capacity, 2,016 without
      - none run
      - 45,961 cells at synthesis

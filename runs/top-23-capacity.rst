@@ -190,6 +190,41 @@ about 300 ps for the others: its clock wire is still routed on low
 layers (pending top_clock_latency). Hold at FF is -64.9 ps at 174
 endpoints.
 
+Slice clock wires: resistance-aware layer assignment
+----------------------------------------------------
+
+The global router counts the wire from the column out to each slice's
+``clk`` pin as a leaf clock net and gives it the signal layers, so at
+the route stage slice 7's pin arrived 130 ps after the others. With
+``-resistance_aware`` and ``-critical_nets_percentage 10``, under which
+the router counts every clock net as critical, ``clock_wire_trial.tcl``
+routed the tree database again on four threads (trials R0 and R1 a first
+route each, R2 with pin access and ten rounds, as the route stage does)::
+
+    R0  no option, first route     slice clock pins 281.3 to 416.2 ps at SS, spread 134.9 ps
+    R1  resistance-aware, first    slice clock pins 247.0 to 306.8 ps, spread 59.8 ps
+    R2  resistance-aware, 10 rounds  guides of slices 0, 2, 3, 4, 6, 7 on M6 and M7
+                                   slice clock pins 246.8 to 308.4 ps, spread 61.5 ps
+                                   overflow 926, 18.7 minutes in the router
+
+The option went into the route stage (commit dc8cda2,
+``ENABLE_RESISTANCE_AWARE = 1``), and the stage's global route ran again
+on the same tree (``do-grt``, four threads). From ``top_groute.txt``::
+
+    setup  slow  worst   -136.7 ps, total      -9.3 ns
+    hold   fast  worst    -75.1 ps, total      -0.8 ns
+    failing endpoints: setup 718, hold 27
+    slew violations 566, capacitance violations 3
+    slow  slice clock pins 263.8 246.8 269.2 260.2 266.1 283.4 258.7 308.4 ps, spread 61.5 ps
+    fast  slice clock pins 167.8 153.3 176.3 167.3 166.4 172.1 164.4 184.9 ps, spread 31.6 ps
+    total overflow 926
+
+Setup at global route went from -365.9 to -136.7 ps and TNS from -22.7
+to -9.3 ns; the worst endpoints are now the scale-up receive queue's
+clock gate enables (-136.7 to -115.5 ps), then slice 2's and slice 3's
+scan inputs and ``scan_out[18]`` (-86.2 to -66.0 ps). Hold at FF reads
+-75.1 ps at 27 endpoints (174 before), not traced.
+
 Not run
 -------
 
