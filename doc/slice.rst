@@ -999,7 +999,9 @@ while every other net is held as it is:
    the database is written to ``eco_reroute.odb``, and a new session
    (``5_4_eco_route_2.log``, and so on) routes them from the first step,
    with every other net frozen. After ``ECO_CORNER_ROUNDS`` such rounds
-   with findings left, the stage fails.
+   with findings left, the stage fails, or with ``ECO_CORNER_KEEP = 1``
+   lists the findings left in ``eco.txt`` and goes on, so that sign-off's
+   routing check counts them as corner spacing violations.
 #. The rows are filled with the fill cells of every threshold, the
    supplies are connected, and the result is written and timed on its
    extracted wires.
@@ -1059,7 +1061,11 @@ Note these limits of the tools, which decided how the script is built:
 - The corner check's findings fell from 4 to 2, 1 and 0 over four routes
   in run slice-13-eco-final, the most that ``ECO_CORNER_ROUNDS = 3``
   allows, so a route with other thread counts or inputs may end the
-  stage with findings left.
+  stage with findings left. On the routed slice of run slice-15-rebuild
+  they stayed at 7, 5, 4 and 6 over four routes; with ten rounds allowed
+  the kernel killed the fifth route's session for lack of memory (six
+  sessions at once, about 9 GB each). The slice flow therefore sets
+  ``ECO_CORNER_KEEP = 1``.
 - With pin access stored for the untouched cells and none for the new and
   swapped ones, the router finished and then stopped with signal 11 in
   ``dbITerm::setAccessPoint`` while it wrote its result.

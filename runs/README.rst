@@ -408,3 +408,12 @@ slack at FF, and overflow the global router's.
      - 926 (route stage); trials 949 to 1,201 with the capacity, 2,016 without
      - none run
      - 45,961 cells at synthesis
+   * - slice-15-rebuild
+     - slice
+     - rebuilt from an empty build on this machine to its views (2 h 40 min) and a full sign-off run: SIGNOFF FAIL on 6 corner spacing violations left by the ECO's route, 25 checks pass
+     - +4.7 (sign-off)
+     - 0 (sign-off)
+     - +1.6 (sign-off)
+     - 0 (global route, 50.53% usage)
+     - 0 router violations; sign-off: 6 corner spacing (routing), 4 M3.S.6 (drc)
+     - 48,623 cells after synthesis, 8,805.66 um2 of cells (sign-off)

@@ -436,6 +436,15 @@ dict for {net findings} $conflicts {
         puts $report "  $finding"
     }
 }
+set keep_conflicts [expr {[info exists ::env(ECO_CORNER_KEEP)] && $::env(ECO_CORNER_KEEP)}]
+if {[dict size $conflicts] > 0 && $corner_round >= $::env(ECO_CORNER_ROUNDS) && $keep_conflicts} {
+    # ECO_CORNER_KEEP = 1: the findings above stay in the routed slice as corner spacing
+    # violations, for sign-off's routing check to count, and the ECO goes on.
+    puts $report "corner check: [dict size $conflicts] frozen nets left closer than the corner spacing\
+        after [expr {$corner_round + 1}] routes (ECO_CORNER_KEEP), listed above"
+    puts "Warning: [dict size $conflicts] frozen nets left closer than the corner spacing (ECO_CORNER_KEEP)"
+    set conflicts [dict create]
+}
 if {[dict size $conflicts] > 0} {
     if {$corner_round >= $::env(ECO_CORNER_ROUNDS)} {
         close $report

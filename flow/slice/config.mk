@@ -174,10 +174,17 @@ export POST_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_post.tcl
 # first pass over the whole slice took 37 minutes for 30% on four threads. The router does
 # not hold new wires to the convex corner spacing against frozen shapes, so the ECO routes
 # again with the frozen nets that a new wire faces closer than that spacing, whose values
-# per layer are the technology LEF's LEF58_CORNERSPACING properties, in microns.
+# per layer are the technology LEF's LEF58_CORNERSPACING properties, in microns. Three
+# rounds served run slice-13-eco-final. On the routed slice of run slice-15-rebuild the
+# findings stayed at 7, 5, 4 and 6 frozen nets through four routes, and with more rounds
+# allowed the kernel killed the fifth route's session for lack of memory (each route's
+# session waits for the next, so six held the slice at once). The ECO therefore keeps the
+# last findings as corner spacing violations for sign-off to count (ECO_CORNER_KEEP)
+# rather than stop.
 export ECO_STEPS           = setup hold ties clocks
 export ECO_CORNER_SPACING  = M1 0.018 M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040
 export ECO_CORNER_ROUNDS   = 3
+export ECO_CORNER_KEEP     = 1
 
 # GDS
 # The fakeram7 macros have a LEF and Liberty but no layout, so their cells stay empty in the
