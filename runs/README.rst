@@ -417,3 +417,12 @@ slack at FF, and overflow the global router's.
      - 0 (global route, 50.53% usage)
      - 0 router violations; sign-off: 6 corner spacing (routing), 4 M3.S.6 (drc)
      - 48,623 cells after synthesis, 8,805.66 um2 of cells (sign-off)
+   * - top-24-hardened
+     - top
+     - on the views of the slice of run slice-15-rebuild, with the changes of run top-23-capacity, to the route stage's global route
+     - -698.3 after the tree, -407.9 at global route
+     - -11.1 after the tree, -11.1 at global route
+     - -55.8 after the tree, -13.7 at global route
+     - 1,202 (route stage)
+     - none run
+     - 45,961 cells at synthesis

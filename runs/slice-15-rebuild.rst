@@ -161,7 +161,16 @@ What it tells
 Not run
 -------
 
-The scan shift simulation on this final netlist was started after
-sign-off (``make scan-shift-slice SCAN_STAGE=6_final SCAN_JOBS=2``); its
-result is given in the README when it ends. Flat timing across the
-hierarchy was not run.
+Flat timing across the hierarchy was not run.
+
+Scan shift
+----------
+
+``make scan-shift-slice SCAN_STAGE=6_final SCAN_JOBS=2`` on the final
+netlist, after sign-off::
+
+    PASS chain 0: 2580 flops, 2598 bits out as shifted in
+    PASS chain 1: 2581 flops, 2597 bits out as shifted in
+    PASS chain 2: 2580 flops, 2598 bits out as shifted in
+    PASS chain 3: 2581 flops, 2597 bits out as shifted in
+    SCAN SHIFT PASS: 4 chains

@@ -8,23 +8,28 @@ a remote fetch-and-op, compare-swap or line read on the scale-up link. It is
 built in ASAP7 at 1.0 GHz as a top level, `rau_top`, with eight hardened copies
 of one pending-table slice, `rau_slice`, and 32 SRAM macros.
 
-**State: the slice is signed off, the top is not.** Both levels are at
-full size with scan. The slice's last route (run slice-13-route, with
-the routed ECO of run slice-13-eco-final) ends its full `signoff run` in
-SIGNOFF PASS: 27 checks pass, among them routing, DRC, LVS, equivalence,
-gate-level simulation, IR drop, power, setup (+4.1 ps at SS) and hold
-(+0.84 ps at FF). The slice RTL is frozen (runs/rtl-freeze-slice.rst).
-The top has a clock tree and a global route on the routed slice's views
-(runs top-18-cts and top-19-groute). One pass of the detailed router
-over it took 80 minutes and left 30,404 violations, and the attempt that
-was to go on to GDS was cut off with its machine (run top-21-route), so
-the top has no routed database, GDS or sign-off verdict. Its global
-route keeps 2,434 overflow on placeholder slice views (run
-top-22-trials) and 3,415 on the routed slice's (run top-19-groute), at
-the seam between the column and the upper leg.
+**State: neither level is signed off.** Both levels are at full size
+with scan. The slice was signed off once (run slice-13-eco-final, SIGNOFF
+PASS, 27 checks) on a machine that has since been replaced. Rebuilt from
+the committed files on this machine (run slice-15-rebuild), its full
+`signoff run` ends in SIGNOFF FAIL on six corner spacing violations that
+the ECO's route left (routing and drc); the other 25 checks pass, among
+them LVS, equivalence, gate-level simulation, IR drop (0.50%), power
+(16.28 mW), setup (+4.7 ps at SS) and hold (+1.6 ps at FF). The slice RTL
+is frozen (runs/rtl-freeze-slice.rst). The top has no detailed route,
+GDS or sign-off verdict. On placeholder slice views its route stage's
+global route now keeps 926 overflow units, all but 219 of them at the
+column's northeast corner, with setup at -136.7 ps and the slice clock
+pins within 61.5 ps of each other (run top-23-capacity: slice 3
+mirrored, a tenth of M4 to M7 held back, resistance-aware layers;
+2,434 overflow and -261.4 ps before).
+On the rebuilt slice's views the route stage's global route keeps 1,202
+overflow units, with setup at -407.9 ps at slice 7's scan outputs and
+-193.9 ps at its up-link capture gates, and hold at FF at -13.7 ps (run
+top-24-hardened; 3,415, -1,216.7 ps and -108.0 ps in run top-19-groute).
 `signoff/pending` lists every miss with its figure.
 
-![Routed slice](runs/slice-13-eco-final.png)
+![Routed slice](runs/slice-15-rebuild.png)
 
 ## Targets and results
 
@@ -50,8 +55,8 @@ the seam between the column and the upper leg.
 | SLVT share | at most 35% | slice 1.1% after global route (652 of 61,013 cells), 0% placed at both levels | runs/slice-13-route; `make check-threshold`, placed databases of 2f3269a |
 | idle and two-slice power | at most 15% and 40% of full load | 12.2% and 34.6% on the globally routed slice, 9.3% and 32.3% after leakage recovery (estimates, placement views with ideal clocks) | `make check-power-ratio`, runs/slice-10-leakage |
 | static IR drop at 1.25 times full load | 3% per rail, shared 1% slice and 2% top | slice 1.28% (VSS) on the globally routed slice, over its share, top 1.04% (estimates, with no drop read at no load); signoff's own drop on the routed slice at full load was 3.51% (VSS) against 0.8% at the wait list's SRAM in run slice-12-route and is 0.50% (VSS) and 0.48% (VDD) in run slice-13-route | `make check-ir-margin`, doc/own_checks.rst, runs/checks-01-ir-offset, runs/slice-12-route, runs/slice-13-route |
-| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-13-eco-final); top: no routed database or GDS; one pass of the detailed router left 30,404 violations (run top-21-route) | runs/slice-13-eco-final, `signoff run` slice-13-eco-final |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in run slice-13-eco-final: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +4.1 ps at SS, hold +0.84 ps at FF, clock slew 44.1 ps at TT, IR drop 0.50%, power 16.28 mW among them); SIGNOFF OPEN before the routed ECO (run slice-13-eco) | runs/slice-13-eco-final, `signoff run` slice-13-eco-final, commit of that record |
+| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-13-eco-final); rebuilt on this machine, 6 corner spacing violations left by the ECO's route fail sign-off's routing and DRC, LVS passes, views written (run slice-15-rebuild); top: no routed database or GDS; one pass of the detailed router left 30,404 violations (run top-21-route) | runs/slice-13-eco-final, `signoff run` slice-13-eco-final |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL in run slice-15-rebuild (the slice rebuilt on this machine): routing and drc fail on 6 corner spacing violations, 25 checks pass (setup +4.7 ps at SS, hold +1.6 ps at FF, IR drop 0.50%, power 16.28 mW); earlier SIGNOFF PASS in run slice-13-eco-final: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +4.1 ps at SS, hold +0.84 ps at FF, clock slew 44.1 ps at TT, IR drop 0.50%, power 16.28 mW among them); SIGNOFF OPEN before the routed ECO (run slice-13-eco) | runs/slice-15-rebuild, runs/slice-13-eco-final, `signoff run` slice-15 and slice-13-eco-final |
 
 Figures from runs on placeholder slice views, on placement parasitics or
 on the SRAM macros' typical-only model are estimates. The runs
@@ -120,16 +125,19 @@ Each stage is redone when the content of its inputs changes.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The slice is signed off (run slice-13-eco-final) with thin margins:
-  setup +4.1 ps at SS and hold +0.84 ps at FF. Sign-off's notes on
-  closing report hold inside a block 4 to 6 ps worse in flat timing than
-  alone, and flat timing has not been run on this slice. Its ECO routes
-  the changed nets with every other net frozen and then routes again the
-  frozen nets that its own corner check finds too close to a new wire;
-  in this run that took four routes, the most that its setting allows,
-  and the nested route sessions hold the slice in memory up to five
-  times (doc/slice.rst, Timing ECO). The slice's clock insertion delay
-  is 390 ps at SS against the plan's 180 ps, and its final utilization
+- The slice rebuilt on this machine fails sign-off on six corner spacing
+  violations (run slice-15-rebuild, pending slice_corner_spacing). Its
+  ECO routes the changed nets with every other net frozen and then
+  routes again the frozen nets that its own corner check finds too close
+  to a new wire; here the findings stayed at 4 to 7 over four routes, and
+  a fifth route was killed for lack of memory, since the nested route
+  sessions hold the slice in memory once each (doc/slice.rst, Timing
+  ECO). The flow now keeps the last findings for sign-off to count
+  (`ECO_CORNER_KEEP`). Margins are thin (setup +4.7 ps at SS, hold
+  +1.6 ps at FF), and sign-off's notes on closing report hold inside a
+  block 4 to 6 ps worse in flat timing than alone; flat timing has not
+  been run on this slice. The slice's clock insertion delay is 351 ps at
+  SS in sign-off against the plan's 180 ps, and its final utilization
   55.3% against 52 +- 3%.
 - On the views of the routed slice of run slice-13-route the top misses
   by 712.9 ps after its clock tree at slice 7's scan outputs, which keep
@@ -156,12 +164,20 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   up-links 1.1 ns, and neither the strip's register order, wider notch
   channels nor a street at the column's top moved it. Raising the upper
   leg by more than 1.4 um would widen the 10.5 um channel between the
-  legs past the 12 um limit.
-- A full rebuild of the slice to sign-off takes about 8.5 hours on this
-  machine, 4 hours 15 minutes of it in the detailed route (runs
-  slice-13-route and slice-14-rebuild); the rebuild repeats the earlier
-  run exactly through global route. The top on the routed slice's views
-  follows it, so the two do not fit one working session together.
+  legs past the 12 um limit. Since run top-23-capacity slice 3 is
+  mirrored, the global route holds back a tenth of M4 to M7 rather than
+  a quarter, and the slice clock wires take M6 and M7 by the router's
+  resistance-aware layer assignment: on placeholder views the route
+  stage keeps 926 overflow units, 707 of them in two 5 um squares at the
+  column's northeast corner, which three trials that moved the host
+  chains' buffers, repeaters and registers left unchanged.
+- On this machine the slice rebuilds to its views in about 2 hours 40
+  minutes, 1 hour 40 minutes of it in the detailed route on eleven
+  threads, and its sign-off takes 21 minutes (run slice-15-rebuild;
+  about 8.5 hours on the machine of runs slice-13-route and
+  slice-14-rebuild). The rebuild repeats the earlier run exactly through
+  global route; the detailed router's passes differ slightly between
+  machines at the same thread count.
 - The order of an atomic and a later writeback of its line is free in
   the interface until the slice's table has taken the atomic, since the
   top lets a writeback pass requests that wait for slice credit to avoid
