@@ -43,7 +43,7 @@ FOLD_TIES     = $(FLOW_ROOT)/flow/common/fold_ties.tcl
 SCAN_STITCH   = $(FLOW_ROOT)/flow/common/scan_stitch.tcl
 LEAKAGE_TCL   = $(FLOW_ROOT)/flow/common/leakage_recover.tcl
 ECO_TCL       = $(FLOW_ROOT)/flow/common/eco.tcl
-ECO_ROUTE_TCL = $(FLOW_ROOT)/flow/common/eco_route.tcl
+ECO_ROUTE_TCL = $(addprefix $(FLOW_ROOT)/flow/common/,eco_route.tcl eco_clean.tcl eco_common.tcl)
 SYNTH_TCL     = $(filter-out $(SCAN_SWAP) $(FOLD_TIES) $(SCAN_STITCH) $(LEAKAGE_TCL) $(ECO_TCL) $(ECO_ROUTE_TCL), \
                 $(wildcard $(FLOW_ROOT)/flow/common/*.tcl))
 
@@ -112,13 +112,19 @@ $(FLOW_STAMPS)/slice-route.done: $(FLOW_STAMPS)/slice-route.sha $(FLOW_STAMPS)/s
 	-@grep 'Number of violations' $(SLICE_LOGS)/5_2_route.log | tail -1
 	@touch $@
 
-# Timing ECO on the routed database, from 5_3_fillcell.odb to 5_route.odb.
+# Timing ECO on the routed database, from 5_3_fillcell.odb to 5_route.odb, then the clean
+# route of eco_clean.tcl when the ECO's corner check left findings, and threshold swaps
+# alone for any setup that the routes lost, which keep every wire.
 # Its settings follow the final report's in config.mk, so that they leave the route's alone.
 $(FLOW_STAMPS)/slice-eco.sha: $(FLOW_STAMPS)/slice-route.sha flow-always
 	$(call write_manifest,$< $(ECO_TCL) $(ECO_ROUTE_TCL) $(FOLD_TIES),$(call slice_settings,GDS))
 
 $(FLOW_STAMPS)/slice-eco.done: $(FLOW_STAMPS)/slice-eco.sha $(FLOW_STAMPS)/slice-route.done
 	$(SLICE_ORFS_ROUTED) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco
+	ECO_CLEAN=1 ECO_INPUT=5_route.odb ECO_SDC=5_route.sdc \
+	    $(SLICE_ORFS_ROUTED) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_5_eco_clean
+	ECO_INPUT=5_route.odb ECO_SDC=5_route.sdc \
+	    $(SLICE_ORFS_ROUTED) ECO_STEPS=setup run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_6_eco_setup
 	@cat $(SLICE_REPORTS)/eco.txt
 	@touch $@
 

@@ -1,6 +1,7 @@
 # Post-route timing ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 set started [clock seconds]
 set block_results $::env(RESULTS_DIR)
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_3_fillcell.odb"}]
@@ -16,6 +17,11 @@ foreach file [list $input $input_sdc] {
 }
 if {![env_var_exists_and_non_empty CORNERS]} {
     error "the ECO times every corner in CORNERS, which is not set"
+}
+# The ECO's first session starts with no corner findings left for the clean route
+if {![info exists ::env(ECO_ROUTE)] && ![info exists ::env(ECO_CLEAN)] && ![info exists ::env(ECO_SWAPS)]
+    && ![info exists ::env(ECO_EXTRACT)]} {
+    file delete -force $::env(OBJECTS_DIR)/eco_corner_left.txt
 }
 
 # Load the routed database at both corners
@@ -87,7 +93,7 @@ foreach corner $::env(CORNERS) {
     }
 }
 if {![env_var_exists_and_non_empty ECO_SPEF_DIR] && ![info exists ::env(ECO_SWAPS)]
-    && ![info exists ::env(ECO_ROUTE)]} {
+    && ![info exists ::env(ECO_ROUTE)] && ![info exists ::env(ECO_CLEAN)]} {
     puts "Extracting $input in a separate session"
     exec env ECO_EXTRACT=$::env(OBJECTS_DIR)/eco_before.spef $::env(OPENROAD_EXE) -exit -no_init \
         -threads $::env(NUM_CORES) [info script] >& $::env(LOG_DIR)/5_4_eco_extract.log
@@ -96,7 +102,7 @@ if {![env_var_exists_and_non_empty ECO_SPEF_DIR] && ![info exists ::env(ECO_SWAP
 # Swapping a cell's master without it stops OpenROAD (signal 11 in GlobalRouter::addDirtyNet).
 # The SPEF read after it replaces the estimate on every net. The route session reads
 # neither, since it extracts its own wires.
-if {![info exists ::env(ECO_ROUTE)]} {
+if {![info exists ::env(ECO_ROUTE)] && ![info exists ::env(ECO_CLEAN)]} {
     log_cmd estimate_parasitics -global_routing
     foreach {corner spef} $spef_files {
         log_cmd read_spef -corner $corner $spef
@@ -201,6 +207,13 @@ proc write_and_time {report} {
 # Route the nets that the ECO cleared, in a session of its own
 if {[info exists ::env(ECO_ROUTE)]} {
     source [file join [file dirname [info script]] eco_route.tcl]
+    exit
+}
+
+# Route the whole routed database again with no net frozen, in a session of its own after
+# the ECO's, when the ECO's corner check left findings (eco_clean.tcl)
+if {[info exists ::env(ECO_CLEAN)]} {
+    source [file join [file dirname [info script]] eco_clean.tcl]
     exit
 }
 

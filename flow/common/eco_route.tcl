@@ -362,45 +362,11 @@ proc corner_conflicts {routed} {
     return $conflicts
 }
 
-# Clear the stored pin access of every cell, so that the router computes it afresh.
-# New and swapped cells have none, and with the others' still stored the router wrote
-# its result and then stopped with signal 11 in dbITerm::setAccessPoint.
-proc clear_pin_access {} {
-    set block [ord::get_db_block]
-    set masters [dict create]
-    set last_index -1
-    foreach inst [$block getInsts] {
-        dict set masters [[$inst getMaster] getName] [$inst getMaster]
-        set last_index [expr {max($last_index, [$inst getPinAccessIdx])}]
-        $inst setPinAccessIdx -1
-    }
-    dict for {name master} $masters {
-        for {set index 0} {$index <= $last_index} {incr index} {
-            $master clearPinAccess $index
-        }
-    }
-    foreach access_point [$block getAccessPoints] {
-        odb::dbAccessPoint_destroy $access_point
-    }
-    puts "Cleared the pin access of [dict size $masters] masters up to index $last_index"
-}
-
 set report [open $::env(REPORTS_DIR)/eco.txt a]
 fconfigure $report -buffering line
 
-# Route with the flow's arguments
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-    set route_args $::env(DETAILED_ROUTE_ARGS)
-}
+# Route with the flow's arguments (eco_common.tcl)
+set route_args [flow_route_args]
 set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
 file delete -force $drc_report
 lappend route_args -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
@@ -438,11 +404,18 @@ dict for {net findings} $conflicts {
 }
 set keep_conflicts [expr {[info exists ::env(ECO_CORNER_KEEP)] && $::env(ECO_CORNER_KEEP)}]
 if {[dict size $conflicts] > 0 && $corner_round >= $::env(ECO_CORNER_ROUNDS) && $keep_conflicts} {
-    # ECO_CORNER_KEEP = 1: the findings above stay in the routed slice as corner spacing
-    # violations, for sign-off's routing check to count, and the ECO goes on.
+    # ECO_CORNER_KEEP = 1: the findings above stay in the routed database, and the ECO goes
+    # on. Their nets are listed in eco_corner_left.txt, from which the clean route
+    # (eco_clean.tcl) starts; without it, sign-off's routing check counts them as corner
+    # spacing violations.
     puts $report "corner check: [dict size $conflicts] frozen nets left closer than the corner spacing\
         after [expr {$corner_round + 1}] routes (ECO_CORNER_KEEP), listed above"
     puts "Warning: [dict size $conflicts] frozen nets left closer than the corner spacing (ECO_CORNER_KEEP)"
+    set left [open $::env(OBJECTS_DIR)/eco_corner_left.txt w]
+    foreach net [dict keys $conflicts] {
+        puts $left [$net getName]
+    }
+    close $left
     set conflicts [dict create]
 }
 if {[dict size $conflicts] > 0} {

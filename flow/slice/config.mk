@@ -179,11 +179,13 @@ export POST_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_post.tcl
 # findings stayed at 7, 5, 4 and 6 frozen nets through four routes, and with more rounds
 # allowed the kernel killed the fifth route's session for lack of memory (each route's
 # session waits for the next, so six held the slice at once). The ECO therefore keeps the
-# last findings as corner spacing violations for sign-off to count (ECO_CORNER_KEEP)
-# rather than stop.
+# findings of its first route (ECO_CORNER_KEEP, no further rounds), and a clean route in a
+# session of its own routes the whole slice again with no net frozen and every wire in
+# place (flow/common/eco_clean.tcl), so that the router repairs them as between ordinary
+# nets.
 export ECO_STEPS           = setup hold ties clocks
 export ECO_CORNER_SPACING  = M1 0.018 M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040
-export ECO_CORNER_ROUNDS   = 3
+export ECO_CORNER_ROUNDS   = 0
 export ECO_CORNER_KEEP     = 1
 
 # GDS
