@@ -110,7 +110,9 @@ Top-level ports
      - in, out
      - 40, 40
      - scan chains: bits 7 to 0 are the top's own chains, bits
-       ``8+4k+3`` to ``8+4k`` are the four chains of slice ``k``
+       ``8+4k+3`` to ``8+4k`` are the four chains of slice ``k``; bits
+       39 to 8 of ``scan_out`` are low, and of ``scan_in`` are not
+       read, while ``scan_en`` is low
 
 The unit's receive buffers, and so the credits that it grants after a
 reset, are:

@@ -865,6 +865,23 @@ as the plan's wiring table has it, and the channel over the column's
 west edge carries slice 4's link alone (run top-23-capacity: the
 northwest top's overflow fell from 828 to 322 at a trial route).
 
+The slices whose link edge faces another slice rather than the column
+(slices 0, 2, 3, 4, 6 and 7) drive their outputs over a neighbouring
+slice, where the top has no rows. On the rebuilt slice's views the
+slice's own output cell drove the whole wire: ``up_class[0]`` of slice 7
+had 63 fF on its pin, 512 ps of slew and 678 ps of delay at SS, and the
+up-link capture gates behind it missed setup by 194 ps (run
+top-24-hardened). The channel beside each such link edge therefore has
+rows along the link pins, the edge's lowest 100 um taken out to the
+middle between two M6 strap pairs (``geometry.tcl``, ``link_regions``),
+and ``link_buffers.tcl`` puts an LVT ``BUFx12f`` in the free site
+nearest to each output pin before global placement, fixed and kept from
+the resizer: 232 outputs of each of the six slices, 1,392 buffers. The
+repair's repeaters may use the same rows. The channel between slices 6
+and 7 lies between two M5 strap pairs of the core grid, so it gets a pair
+of its own (``pdn.tcl``). The scan outputs on the south edge keep their
+wires, since they are timed in shift alone.
+
 The global route holds back the platform's quarter of the tracks on M2
 and M3, where the cells' pins are reached, and a tenth on M4 to M7
 (``groute_capacity.tcl``). Most of the top lies over the slices or in
@@ -901,3 +918,11 @@ follows, and the testbench can rely on them:
   write at a time.
 - ``scan_out[7:0]`` is zero and ``scan_in[7:0]`` is unused until scan
   insertion stitches the top's own chains.
+- The slices' chains, ``scan_in[39:8]`` and ``scan_out[39:8]``, pass
+  through an AND with ``scan_en`` in the top: while ``scan_en`` is low
+  the slices take 0 on their scan inputs and ``scan_out[39:8]`` is low.
+  In the functional mode the wires between the far slices and the south
+  test pins then carry no timed path. Before the gates, slice 7's
+  ``scan_out[39]`` missed its 500 ps outside budget in that mode by
+  407.9 ps at the route stage's global route, and slice 2's
+  ``scan_in[3]`` its setup by 122.8 ps (run top-24-hardened).

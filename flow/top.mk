@@ -30,13 +30,14 @@ else
 TOP_VIEW_INPUTS  = $(TOP_SLICE_PORTS) $(FLOW_ROOT)/flow/top/slice_placeholder.tcl
 endif
 
-.PHONY: top-views top-synth top-floorplan top-place top-groute top-cts top-route top-final
+.PHONY: top-views top-synth top-floorplan top-place top-groute top-cts top-grt top-route top-final
 top-views: $(TOP_STAMPS)/top-views.done
 top-synth: $(TOP_STAMPS)/top-synth.done
 top-floorplan: $(TOP_STAMPS)/top-floorplan.done
 top-place: $(TOP_STAMPS)/top-place.done
 top-groute: $(TOP_STAMPS)/top-groute.done
 top-cts: $(TOP_STAMPS)/top-cts.done
+top-grt: $(TOP_STAMPS)/top-grt.done
 top-route: $(TOP_STAMPS)/top-route.done
 top-final: $(TOP_STAMPS)/top-final.done
 
@@ -81,7 +82,7 @@ top-picture:
 # Global and detailed placement
 $(TOP_STAMPS)/top-place.sha: $(TOP_STAMPS)/top-floorplan.done flow-always
 	$(call write_manifest,$(TOP_STAMPS)/top-floorplan.sha $(addprefix $(FLOW_ROOT)/flow/top/,column_gather.tcl \
-	    link_band.tcl place_resize.tcl) $(SCAN_STITCH))
+	    link_band.tcl link_buffers.tcl place_resize.tcl) $(SCAN_STITCH))
 
 $(TOP_STAMPS)/top-place.done: $(TOP_STAMPS)/top-place.sha
 	$(TOP_ORFS) do-place
@@ -106,13 +107,18 @@ $(TOP_STAMPS)/top-cts.done: $(TOP_STAMPS)/top-cts.sha
 	$(TOP_ORFS) do-cts
 	@touch $@
 
-# Global and detailed route, and fill cells
+# Global route with its repair (top-grt), then detailed route and fill cells, so that the
+# global route can be judged before the detailed route starts
 $(TOP_STAMPS)/top-route.sha: $(TOP_STAMPS)/top-cts.done flow-always
-	$(call write_manifest,$(TOP_STAMPS)/top-cts.sha $(addprefix $(TOP_HOOKS)/,groute_pre.tcl groute_capacity.tcl groute_post.tcl), \
-	    $(call top_settings,Final report))
+	$(call write_manifest,$(TOP_STAMPS)/top-cts.sha $(addprefix $(TOP_HOOKS)/,groute_pre.tcl groute_capacity.tcl \
+	    groute_post.tcl column_gather.tcl geometry.tcl), $(call top_settings,Final report))
 
-$(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.sha
-	$(TOP_ORFS) do-route
+$(TOP_STAMPS)/top-grt.done: $(TOP_STAMPS)/top-route.sha
+	$(TOP_ORFS) do-5_1_grt
+	@touch $@
+
+$(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-grt.done
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	-@grep 'Number of violations' $(TOP_LOGS)/5_2_route.log | tail -1
 	@touch $@
 

@@ -222,12 +222,21 @@ module rau_top (
 
     assign scan_out[7:0] = 8'd0;
 
+    // Slice scan chains, passed through only while scan_en is high.
+    // In functional operation the slice chains then take no value from scan_in and drive
+    // scan_out low, so the wires between the far slices and the test pins carry no
+    // functional path.
+    wire [31:0] slice_scan_in;
+    wire [31:0] slice_scan_out;
+    assign slice_scan_in = scan_in[39:8] & {32{scan_en}};
+    assign scan_out[39:8] = slice_scan_out & {32{scan_en}};
+
     rau_slice u_slice0 (
         .clk       (slice_clk[0]),
         .rst_n     (slice_rst_n[0]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[11:8]),
-        .scan_out  (scan_out[11:8]),
+        .scan_in   (slice_scan_in[3:0]),
+        .scan_out  (slice_scan_out[3:0]),
         .dn_valid  (dn_valid[0]),
         .dn_class  (dn_class[1:0]),
         .dn_data   (dn_data[223:0]),
@@ -243,8 +252,8 @@ module rau_top (
         .clk       (slice_clk[1]),
         .rst_n     (slice_rst_n[1]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[15:12]),
-        .scan_out  (scan_out[15:12]),
+        .scan_in   (slice_scan_in[7:4]),
+        .scan_out  (slice_scan_out[7:4]),
         .dn_valid  (dn_valid[1]),
         .dn_class  (dn_class[3:2]),
         .dn_data   (dn_data[447:224]),
@@ -260,8 +269,8 @@ module rau_top (
         .clk       (slice_clk[2]),
         .rst_n     (slice_rst_n[2]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[19:16]),
-        .scan_out  (scan_out[19:16]),
+        .scan_in   (slice_scan_in[11:8]),
+        .scan_out  (slice_scan_out[11:8]),
         .dn_valid  (dn_valid[2]),
         .dn_class  (dn_class[5:4]),
         .dn_data   (dn_data[671:448]),
@@ -277,8 +286,8 @@ module rau_top (
         .clk       (slice_clk[3]),
         .rst_n     (slice_rst_n[3]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[23:20]),
-        .scan_out  (scan_out[23:20]),
+        .scan_in   (slice_scan_in[15:12]),
+        .scan_out  (slice_scan_out[15:12]),
         .dn_valid  (dn_valid[3]),
         .dn_class  (dn_class[7:6]),
         .dn_data   (dn_data[895:672]),
@@ -294,8 +303,8 @@ module rau_top (
         .clk       (slice_clk[4]),
         .rst_n     (slice_rst_n[4]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[27:24]),
-        .scan_out  (scan_out[27:24]),
+        .scan_in   (slice_scan_in[19:16]),
+        .scan_out  (slice_scan_out[19:16]),
         .dn_valid  (dn_valid[4]),
         .dn_class  (dn_class[9:8]),
         .dn_data   (dn_data[1119:896]),
@@ -311,8 +320,8 @@ module rau_top (
         .clk       (slice_clk[5]),
         .rst_n     (slice_rst_n[5]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[31:28]),
-        .scan_out  (scan_out[31:28]),
+        .scan_in   (slice_scan_in[23:20]),
+        .scan_out  (slice_scan_out[23:20]),
         .dn_valid  (dn_valid[5]),
         .dn_class  (dn_class[11:10]),
         .dn_data   (dn_data[1343:1120]),
@@ -328,8 +337,8 @@ module rau_top (
         .clk       (slice_clk[6]),
         .rst_n     (slice_rst_n[6]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[35:32]),
-        .scan_out  (scan_out[35:32]),
+        .scan_in   (slice_scan_in[27:24]),
+        .scan_out  (slice_scan_out[27:24]),
         .dn_valid  (dn_valid[6]),
         .dn_class  (dn_class[13:12]),
         .dn_data   (dn_data[1567:1344]),
@@ -345,8 +354,8 @@ module rau_top (
         .clk       (slice_clk[7]),
         .rst_n     (slice_rst_n[7]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[39:36]),
-        .scan_out  (scan_out[39:36]),
+        .scan_in   (slice_scan_in[31:28]),
+        .scan_out  (slice_scan_out[31:28]),
         .dn_valid  (dn_valid[7]),
         .dn_class  (dn_class[15:14]),
         .dn_data   (dn_data[1791:1568]),

@@ -128,8 +128,13 @@ export SETUP_SLACK_MARGIN = 0
 
 # Global route
 # Repair after the tree is done in cts_post.tcl, where the buffers it leaves over the slices
-# are pulled onto the column before legalization. The global route stage therefore does none.
-export SKIP_INCREMENTAL_REPAIR = 1
+# are pulled onto the column before legalization. The global route stage repairs slew,
+# capacitance, setup and hold once more on the routed wires, which run longer than the
+# placement's estimate where they detour round the column's northeast corner: without that
+# repair the top kept 975 slew violations at global route, and a host writeback input drove
+# 47 fF through a BUFx3 with 549 ps of slew (run top-24-hardened). Its legalizations pull
+# cells onto the rows first as well (groute_pre.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/groute_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/groute_post.tcl
 

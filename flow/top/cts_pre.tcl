@@ -135,10 +135,12 @@ dict for {number entry} $slice_gates {
 }
 
 # Return the net in front of the buffers that drive a net
+# A buffer that is kept from the resizer, such as a link output buffer beside its slice pin
+# (link_buffers.tcl), counts as the source.
 proc buffer_source {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver [net_driver $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
             return $net
         }
         set net [[$driver findITerm A] getNet]
@@ -150,7 +152,7 @@ proc buffer_source {net} {
 proc remove_dead_buffers {net} {
     while {$net ne "NULL"} {
         set driver [net_driver $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
             return
         }
         foreach iterm [$net getITerms] {
@@ -245,6 +247,7 @@ proc enable_cone {iterm} {
 }
 
 # Return the logic cells in front of a register's D pin that feed nothing else
+# A cell kept from the resizer, such as a link output buffer, stays where it is.
 proc private_logic {register moved} {
     set cells {}
     set pending [list [[$register findITerm D] getNet]]
@@ -252,7 +255,8 @@ proc private_logic {register moved} {
         set net [buffer_source [lindex $pending 0]]
         set pending [lrange $pending 1 end]
         set driver [net_driver $net]
-        if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential] || [lsearch $cells $driver] >= 0} {
+        if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential] || [lsearch $cells $driver] >= 0
+                || [$driver isDoNotTouch]} {
             continue
         }
         set own 1

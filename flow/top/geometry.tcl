@@ -72,6 +72,88 @@ namespace eval ::geometry {
         M7 {0.544 0.16 10.8 4.32}
     }
 
+    # Link channels
+    # A slice whose link edge faces another slice, not the column, drives each link output
+    # over that slice on M6 or M7, where the top has no rows. The channel beside that edge
+    # therefore holds rows along the link pins, which lie in the edge's lowest 100 um, so that
+    # each output gets a buffer beside its pin (link_buffers.tcl) and the repair's repeaters
+    # find a place. Without them the slice's own output cell drove the whole wire, about 60 fF,
+    # with up to 512 ps of slew and 678 ps of delay at SS (run top-24-hardened). The rows end
+    # midway between two M6 strap pairs, so that clipping the straps to the rows leaves no
+    # sliver (pdn_finish.tcl).
+    variable link_edge_height 100.0
+    variable link_buffer BUFx12f_ASAP7_75t_L
+
+    # Return the middle between two M6 strap pairs at or below (direction -1) or at or above
+    # (direction 1) a height in um
+    proc strap_gap {y direction} {
+        variable core_straps
+        variable core_margin
+        lassign [dict get $core_straps M6] width spacing pitch offset
+        set first [expr {$core_margin + $offset + ($pitch + $width + $spacing) / 2}]
+        set steps [expr {($y - $first) / $pitch}]
+        set steps [expr {$direction < 0 ? floor($steps + 1e-9) : ceil($steps - 1e-9)}]
+        return [expr {$first + $steps * $pitch}]
+    }
+
+    # Return the link channels as {left bottom right top} in um
+    proc link_regions {} {
+        variable slice_cells
+        variable column_width
+        variable slice_width
+        variable slice_height
+        variable leg_height
+        variable channel_halo
+        variable link_edge_height
+        set regions {}
+        foreach cell $slice_cells {
+            lassign $cell column leg orientation
+            # R0 copies have the link on the east edge, MY copies on the west edge
+            set neighbour [expr {$orientation eq "MY" ? $column - 1 : $column + 1}]
+            if {$neighbour < 0 || $neighbour > 5 || ($leg == 0 && $neighbour == 2)} {
+                continue
+            }
+            set edge [expr {max($column, $neighbour) * $column_width}]
+            set half_gap [expr {($column_width - $slice_width) / 2}]
+            set slice_bottom [expr {$leg * $leg_height + ($leg_height - $slice_height) / 2}]
+            set region [list [expr {$edge - $half_gap + $channel_halo}] [strap_gap $slice_bottom -1] \
+                [expr {$edge + $half_gap - $channel_halo}] [strap_gap [expr {$slice_bottom + $link_edge_height}] 1]]
+            if {$region ni $regions} {
+                lappend regions $region
+            }
+        }
+        return $regions
+    }
+
+    # Return the x in um of the first strap of an added M5 pair for each link channel that
+    # no M5 pair of the core grid crosses whole, so that its rails reach the grid. The
+    # channel between slices 6 and 7 lies between two pairs.
+    proc link_straps {} {
+        variable core_straps
+        variable core_margin
+        lassign [dict get $core_straps M5] width spacing pitch offset
+        set pair [expr {2 * $width + $spacing}]
+        set added {}
+        foreach region [link_regions] {
+            lassign $region left bottom right top
+            set inside 0
+            set first [expr {$core_margin + $offset - $width / 2}]
+            for {set low [expr {$first + floor(($left - $first) / $pitch - 1) * $pitch}]} {$low < $right} \
+                {set low [expr {$low + $pitch}]} {
+                set high [expr {$low + $pair}]
+                if {$low >= $left && $high <= $right} {
+                    set inside 1
+                } elseif {$high > $left && $low < $right} {
+                    error "an M5 strap pair crosses the edge of the link channel $region"
+                }
+            }
+            if {!$inside} {
+                lappend added [expr {($left + $right) / 2 - $pair / 2 + $width / 2}]
+            }
+        }
+        return $added
+    }
+
     # Return the boxes that hold rows, as {left bottom right top} in um, without overlap
     # The column comes first. The notch channel beside slice 4 and the channel above slices 5
     # to 7 hold rows too, so that the first repeater of each host port wire is placed beside
@@ -99,7 +181,8 @@ namespace eval ::geometry {
             [list $column_west 0.0 $column_east $column_top] \
             [list $column_east $slice_top $die_width $corner_y] \
             [list $slice_east $column_top $column_east $corner_y] \
-            [list $slice_east $corner_y $corner_x $die_height]]
+            [list $slice_east $corner_y $corner_x $die_height] \
+            {*}[link_regions]]
     }
 
     # Return the corners of the L, counterclockwise from the origin, drawn in by a margin

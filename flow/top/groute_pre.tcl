@@ -29,6 +29,18 @@ if {[info commands ::repair_antennas_alone] eq ""} {
     }
 }
 
+# Pull cells onto the rows before every legalization of this stage
+# The repair on the global route's wires can leave buffers over the slices, where there are
+# no rows, as the repair after the tree does (cts_pre.tcl).
+set ::column_gather [file join [file dirname [info script]] column_gather.tcl]
+if {[info commands ::detailed_placement_alone] eq ""} {
+    rename ::detailed_placement ::detailed_placement_alone
+    proc ::detailed_placement {args} {
+        source $::column_gather
+        return [::detailed_placement_alone {*}$args]
+    }
+}
+
 # Hold back less wire room on M4 to M7 than the platform's quarter (groute_capacity.tcl)
 source [file join [file dirname [info script]] groute_capacity.tcl]
 groute_capacity::apply

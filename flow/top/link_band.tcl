@@ -179,3 +179,6 @@ if {$index < [llength $port_registers]} {
 }
 puts [format "Host port strip: %d registers fixed from %.3f to %.3f um" $fixed \
     [ord::dbu_to_microns $strip_low] [ord::dbu_to_microns $strip_high]]
+
+# Buffers beside the slice outputs in the link channels
+source [file join [file dirname [info script]] link_buffers.tcl]
