@@ -426,3 +426,12 @@ slack at FF, and overflow the global router's.
      - 1,202 (route stage)
      - none run
      - 45,961 cells at synthesis
+   * - top-25-links
+     - top
+     - gated slice scan chains, link buffers beside the slice outputs, repair at the route stage's global route; to the route stage's global route
+     - -22.3 after the tree, -21.2 at global route
+     - -0.2 after the tree, -0.0 at global route
+     - -99.2 after the tree, +1.6 at global route
+     - 893 at the first route, 1,360 after the stage's repairs
+     - none run
+     - 217,449 um2 design area at global route
