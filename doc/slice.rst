@@ -1000,11 +1000,39 @@ while every other net is held as it is:
    (``5_4_eco_route_2.log``, and so on) routes them from the first step,
    with every other net frozen. After ``ECO_CORNER_ROUNDS`` such rounds
    with findings left, the stage fails, or with ``ECO_CORNER_KEEP = 1``
-   lists the findings left in ``eco.txt`` and goes on, so that sign-off's
-   routing check counts them as corner spacing violations.
+   lists the findings left in ``eco.txt``, writes their nets to
+   ``eco_corner_left.txt`` in the objects folder and goes on.
 #. The rows are filled with the fill cells of every threshold, the
    supplies are connected, and the result is written and timed on its
    extracted wires.
+
+The slice sets ``ECO_CORNER_ROUNDS = 0`` and ``ECO_CORNER_KEEP = 1``, and
+``make slice-eco`` then runs two more sessions, each after the one before
+has ended, so that no two route sessions hold the slice at once:
+
+#. The clean route (``flow/common/eco_clean.tcl``, ``5_5_eco_clean.log``)
+   reads ``5_route.odb``. If ``eco_corner_left.txt`` lists nets, it
+   destroys the wire of every signal net, keeps every net's guides,
+   clears the stored pin access and runs the detailed router on the whole
+   slice with the flow's arguments, as the route stage does, then the
+   antenna repair. A violation left by the router, or an unrouted net,
+   fails the stage. The result is written over ``5_route.odb`` and timed.
+   Without findings the session changes nothing.
+#. Threshold swaps for setup alone (``ECO_STEPS = setup``,
+   ``5_6_eco_setup.log``) on ``5_route.odb``, since the routes move every
+   wire's parasitics and can take a few ps of setup; a swap keeps every
+   wire. Hold is not mended in this pass, since a delay cell would need a
+   route again.
+
+Two lighter forms of the clean route were tried on this session's ECO
+and not kept (run slice-16-clean). With every wire in place and no net
+frozen, the router reworked the whole slice in its first pass (25
+minutes on 11 threads, 2,772 violations) and stopped in its third with
+DRT-1231 on seven scan pins for which it found no access point. Routing
+again only the nets on both sides of each finding, with every other net
+frozen, took four to five minutes a round, and the findings went from 7
+to 5, 5, 1, 1, 1 and 1 over six rounds, each round's last finding
+against another frozen neighbour of the same rerouted net.
 
 The corner check reads the technology LEF's convex corner spacing of each
 layer from ``ECO_CORNER_SPACING`` (0.020 um on M2 and M3, 0.040 um on M4
@@ -1064,8 +1092,9 @@ Note these limits of the tools, which decided how the script is built:
   stage with findings left. On the routed slice of run slice-15-rebuild
   they stayed at 7, 5, 4 and 6 over four routes; with ten rounds allowed
   the kernel killed the fifth route's session for lack of memory (six
-  sessions at once, about 9 GB each). The slice flow therefore sets
-  ``ECO_CORNER_KEEP = 1``.
+  sessions at once, about 9 GB each). The slice flow therefore keeps the
+  first route's findings and routes the whole slice again in the clean
+  route above.
 - With pin access stored for the untouched cells and none for the new and
   swapped ones, the router finished and then stopped with signal 11 in
   ``dbITerm::setAccessPoint`` while it wrote its result.
@@ -1092,8 +1121,10 @@ Note these limits of the tools, which decided how the script is built:
 Report and settings
 ~~~~~~~~~~~~~~~~~~~
 
-``eco.txt`` in the reports folder holds the figures, and the log is
-``5_4_eco.log``:
+``eco.txt`` in the reports folder holds the figures of the ECO's sessions
+and its clean route (kept apart as ``eco_route.txt``) followed by those of
+the setup pass (``eco_setup.txt``), and the logs are ``5_4_eco.log``,
+``5_5_eco_clean.log`` and ``5_6_eco_setup.log``:
 
 .. list-table::
    :header-rows: 1

@@ -123,8 +123,11 @@ $(FLOW_STAMPS)/slice-eco.done: $(FLOW_STAMPS)/slice-eco.sha $(FLOW_STAMPS)/slice
 	$(SLICE_ORFS_ROUTED) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco
 	ECO_CLEAN=1 ECO_INPUT=5_route.odb ECO_SDC=5_route.sdc \
 	    $(SLICE_ORFS_ROUTED) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_5_eco_clean
+	cp $(SLICE_REPORTS)/eco.txt $(SLICE_REPORTS)/eco_route.txt
 	ECO_INPUT=5_route.odb ECO_SDC=5_route.sdc \
 	    $(SLICE_ORFS_ROUTED) ECO_STEPS=setup run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_6_eco_setup
+	mv $(SLICE_REPORTS)/eco.txt $(SLICE_REPORTS)/eco_setup.txt
+	cat $(SLICE_REPORTS)/eco_route.txt $(SLICE_REPORTS)/eco_setup.txt > $(SLICE_REPORTS)/eco.txt
 	@cat $(SLICE_REPORTS)/eco.txt
 	@touch $@
 

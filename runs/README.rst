@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record in this folder.
 ``signoff.csv`` holds the figures of the last full sign-off run of each
-level, written by ``signoff run --record`` (run slice-13-eco-final for the
+level, written by ``signoff run --record`` (run slice-16-clean for the
 slice). The table
 gives the figures of each. Slack is the worst setup slack at the SS corner
 with 5% derate and 30 ps uncertainty, TNS its total, hold the worst hold
@@ -435,3 +435,12 @@ slack at FF, and overflow the global router's.
      - 893 at the first route, 1,360 after the stage's repairs
      - none run
      - 217,449 um2 design area at global route
+   * - slice-16-clean
+     - slice
+     - the ECO's clean route (every wire destroyed, routed again from the guides) and setup pass, final, views and a full sign-off run: SIGNOFF PASS, 27 checks
+     - +3.8 (sign-off)
+     - 0 (sign-off)
+     - +1.8 (sign-off)
+     - 0 (global route of run slice-15-rebuild)
+     - 0 router violations; sign-off's routing and drc pass
+     - 8,805.66 um2 of cells, utilization 55.3% (sign-off)

@@ -14,10 +14,10 @@ rau_slice,core_area_um2,24714.8
 rau_slice,die_area_um2,25503.9
 rau_slice,excepted_endpoints,0
 rau_slice,exceptions,2
-rau_slice,hold_slack_ns,0.001638
+rau_slice,hold_slack_ns,0.00184
 rau_slice,period_ns,1
-rau_slice,power_mw,16.2789
-rau_slice,setup_slack_ns,0.004729
+rau_slice,power_mw,16.2796
+rau_slice,setup_slack_ns,0.003795
 rau_slice,synth_cells,48623
 rau_slice,timed_endpoints,45161
-rau_slice,wire_length_um,589871
+rau_slice,wire_length_um,589802

@@ -68,6 +68,14 @@ units (``congestion_regions.py``): the column's northeast corner 790,
 its northwest top 131, over slices 5 to 7 in the link band 328, and 111
 elsewhere.
 
+A trial global route of the stage's result from scratch, with the
+stage's ten rounds, capacity and layer settings and its guides cleared
+(an OpenROAD session of 25 minutes on three threads, not part of the
+flow), kept 1,099 overflow units: the northeast corner 735, the
+northwest top 135, over slices 5 to 7 in the link band 170, and 59
+elsewhere (M6 590). A route with rounds after the repairs would
+therefore leave about a fifth more than the first route, not half more.
+
 .. list-table::
    :header-rows: 1
 

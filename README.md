@@ -8,28 +8,24 @@ a remote fetch-and-op, compare-swap or line read on the scale-up link. It is
 built in ASAP7 at 1.0 GHz as a top level, `rau_top`, with eight hardened copies
 of one pending-table slice, `rau_slice`, and 32 SRAM macros.
 
-**State: neither level is signed off.** Both levels are at full size
-with scan. The slice was signed off once (run slice-13-eco-final, SIGNOFF
-PASS, 27 checks) on a machine that has since been replaced. Rebuilt from
-the committed files on this machine (run slice-15-rebuild), its full
-`signoff run` ends in SIGNOFF FAIL on six corner spacing violations that
-the ECO's route left (routing and drc); the other 25 checks pass, among
-them LVS, equivalence, gate-level simulation, IR drop (0.50%), power
-(16.28 mW), setup (+4.7 ps at SS) and hold (+1.6 ps at FF). The slice RTL
-is frozen (runs/rtl-freeze-slice.rst). The top has no detailed route,
-GDS or sign-off verdict. On placeholder slice views its route stage's
-global route now keeps 926 overflow units, all but 219 of them at the
-column's northeast corner, with setup at -136.7 ps and the slice clock
-pins within 61.5 ps of each other (run top-23-capacity: slice 3
-mirrored, a tenth of M4 to M7 held back, resistance-aware layers;
-2,434 overflow and -261.4 ps before).
-On the rebuilt slice's views the route stage's global route keeps 1,202
-overflow units, with setup at -407.9 ps at slice 7's scan outputs and
--193.9 ps at its up-link capture gates, and hold at FF at -13.7 ps (run
-top-24-hardened; 3,415, -1,216.7 ps and -108.0 ps in run top-19-groute).
-`signoff/pending` lists every miss with its figure.
+**State: the slice is signed off, the top is not.** Both levels are at
+full size with scan. The slice, rebuilt from the committed files on this
+machine, gives SIGNOFF PASS with 27 checks (run slice-16-clean: routing,
+DRC, LVS, equivalence, gate-level simulation, setup +3.8 ps at SS, hold
++1.8 ps at FF, clock slew 44.0 ps, IR drop 0.50%, power 16.28 mW), after
+its ECO's clean route took out the six corner spacing violations that
+failed run slice-15-rebuild. The slice RTL is frozen
+(runs/rtl-freeze-slice.rst). The top has no detailed route, GDS or
+sign-off verdict. On the slice's views, with a buffer beside each slice
+output in the channels between slices and the slice scan chains gated
+by `scan_en`, its route stage's global route misses setup by 21.2 ps at
+six endpoints and meets hold at FF (+1.6 ps), but keeps 893 overflow
+units after its rounds and 1,360 after its repairs, 790 of them at the
+column's northeast corner (run top-25-links; -407.9 ps and 1,202
+overflow in run top-24-hardened). `signoff/pending` lists every miss
+with its figure.
 
-![Routed slice](runs/slice-15-rebuild.png)
+![Routed slice](runs/slice-16-clean.png)
 
 ## Targets and results
 
@@ -46,22 +42,24 @@ top-24-hardened; 3,415, -1,216.7 ps and -108.0 ps in run top-19-groute).
 | slice setup slack at placement, SS, 5% derate | at least -50 ps for the trial | -135 ps register to register | runs/slice-07-place |
 | slice setup slack after the clock tree, SS | 0 | -42.9 ps after the tree, +8.7 ps after global route and leakage recovery, -14.3 ps on the routed slice; after the routed ECO (19 threshold swaps, 13 hold delay cells, a tie fold, a clock sink move) -6.8 ps in the flow's extraction and +4.1 ps in sign-off, with hold at FF +0.84 ps | runs/slice-13-route, runs/slice-13-eco-final |
 | slice clock insertion delay, SS | 180 ps (plan) | 374 ps mean after the tree (343 to 398 ps), 390 ps after global route | runs/slice-13-route |
-| top setup slack, SS | at least -50 ps for the trial | routed slice's views: -712.9 ps after the tree at slice 7's scan outputs and -196.2 ps at its up-link captures, -1,216.7 ps and -612.2 ps at the route stage's global route with 3,415 overflow, no host input among the ten worst; placeholder views: -176.7 ps after the tree at the west notch inputs, -187.6 ps at global route with 5,658 overflow | runs/top-18-cts, runs/top-19-groute, runs/top-16-cts, runs/top-17-groute |
-| top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 320 to 348 ps after the tree on the routed slice's views (200 to 231 ps at FF), registers up to 48 ps off at SS and 79 ps at FF; 339 to 509 ps at global route, where the wires to the pins take M2 and M4 | runs/top-18-cts, runs/top-19-groute |
-| top hold after the tree, FF | 0 (10 ps margin in repair) | -61.1 ps at 3 endpoints after 9,990 hold buffers on the routed slice's views (top-18-cts), -108.0 ps at 389 endpoints at global route (top-19-groute); -43.8 ps at 9 endpoints on placeholders (top-16-cts) | runs/top-18-cts, runs/top-19-groute, runs/top-16-cts |
+| top setup slack, SS | at least -50 ps for the trial | rebuilt slice's views, with a buffer beside each slice output and the slice scan chains gated by `scan_en`: -22.3 ps after the tree (28 endpoints) and -21.2 ps at the route stage's global route (6 endpoints, flit packer); before those changes -698.3 ps after the tree and -407.9 ps at global route at slice 7's scan outputs, -193.9 ps at its up-link capture gates (top-24-hardened) | runs/top-25-links, runs/top-24-hardened |
+| top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 320.6 to 365.5 ps after the tree on the rebuilt slice's views (200.2 to 231.2 ps at FF), slice-facing registers up to 51.8 ps off at SS and 72.3 ps at FF; 302.0 to 347.0 ps at global route with resistance-aware layers | runs/top-25-links |
+| top hold after the tree, FF | 0 (10 ps margin in repair) | -99.2 ps at 2 endpoints after the tree (a scan input of a slice reset copy register), +1.6 ps with no failing endpoint after the route stage's repair at global route | runs/top-25-links |
 | scan chains | 4 a slice, 8 in the top, balanced within 10% | slice 2,580 to 2,581 flops a chain, shift simulation passes on the final netlist | `make slice-check`, `make scan-shift-slice SCAN_STAGE=6_final`, runs/slice-13-route |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 100% (30 of 30) and 95% (19 of 20) in control; top 93% (28 of 30) and 100% in control; the three survivors are caught by `make check-slice-gates`, which sign-off does not count; slice with `--seed 2` 93% (28 of 30) and 90% (18 of 20) | signoff mutants at both levels on the RTL and bench of d6e1288, runs mut-slice-18, mut-top-18 and seed2-slice-18 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 100% (30 of 30) and 95% (19 of 20) in control; top 93% (28 of 30) and 100% in control, again on the top RTL with the gated slice scan chains (run function-top-25, ecd9ce4: the same two survivors, in the slice gate enables); the three survivors are caught by `make check-slice-gates`, which sign-off does not count; slice with `--seed 2` 93% (28 of 30) and 90% (18 of 20) | signoff mutants at both levels on the RTL and bench of d6e1288, runs mut-slice-18, mut-top-18 and seed2-slice-18 |
 | RTL lines and branches covered | at least 90% | 100% at both levels (slice 576 lines, 367 branches; top 1,025 and 579) | signoff coverage at both levels on the RTL and bench of 7907023, runs cov-slice-18 and cov-top-18 |
 | SLVT share | at most 35% | slice 1.1% after global route (652 of 61,013 cells), 0% placed at both levels | runs/slice-13-route; `make check-threshold`, placed databases of 2f3269a |
 | idle and two-slice power | at most 15% and 40% of full load | 12.2% and 34.6% on the globally routed slice, 9.3% and 32.3% after leakage recovery (estimates, placement views with ideal clocks) | `make check-power-ratio`, runs/slice-10-leakage |
 | static IR drop at 1.25 times full load | 3% per rail, shared 1% slice and 2% top | slice 1.28% (VSS) on the globally routed slice, over its share, top 1.04% (estimates, with no drop read at no load); signoff's own drop on the routed slice at full load was 3.51% (VSS) against 0.8% at the wait list's SRAM in run slice-12-route and is 0.50% (VSS) and 0.48% (VDD) in run slice-13-route | `make check-ir-margin`, doc/own_checks.rst, runs/checks-01-ir-offset, runs/slice-12-route, runs/slice-13-route |
-| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-13-eco-final); rebuilt on this machine, 6 corner spacing violations left by the ECO's route fail sign-off's routing and DRC, LVS passes, views written (run slice-15-rebuild); top: no routed database or GDS; one pass of the detailed router left 30,404 violations (run top-21-route) | runs/slice-13-eco-final, `signoff run` slice-13-eco-final |
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL in run slice-15-rebuild (the slice rebuilt on this machine): routing and drc fail on 6 corner spacing violations, 25 checks pass (setup +4.7 ps at SS, hold +1.6 ps at FF, IR drop 0.50%, power 16.28 mW); earlier SIGNOFF PASS in run slice-13-eco-final: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +4.1 ps at SS, hold +0.84 ps at FF, clock slew 44.1 ps at TT, IR drop 0.50%, power 16.28 mW among them); SIGNOFF OPEN before the routed ECO (run slice-13-eco) | runs/slice-15-rebuild, runs/slice-13-eco-final, `signoff run` slice-15 and slice-13-eco-final |
+| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-16-clean, as in run slice-13-eco-final on the earlier machine); top: no routed database or GDS; one pass of the detailed router left 30,404 violations on an earlier top (run top-21-route) | runs/slice-16-clean, `signoff run` slice-16 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in run slice-16-clean on this machine: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +3.8 ps at SS, hold +1.8 ps at FF, clock slew 44.0 ps, IR drop 0.50%, power 16.28 mW); SIGNOFF FAIL in run slice-15-rebuild on six corner spacing violations that the ECO's frozen route left; SIGNOFF PASS in run slice-13-eco-final on the earlier machine | runs/slice-16-clean, runs/slice-15-rebuild, runs/slice-13-eco-final, `signoff run` slice-16 |
 
 Figures from runs on placeholder slice views, on placement parasitics or
 on the SRAM macros' typical-only model are estimates. The runs
 mut-top-18, mut-slice-18 and seed2-slice-18 are `signoff run` on this RTL
-and bench with `--only lock,design,bench,mutants`, and cov-slice-18 and
+and bench with `--only lock,design,bench,mutants` (mut-top-18 before the
+top's slice scan chains were gated by `scan_en`, and function-top-25 the
+same on the top RTL of ecd9ce4), and cov-slice-18 and
 cov-top-18 the same with `--only lock,design,bench,coverage` on the bench
 before its recall check and its writeback behind two snoops
 (doc/verification.rst). The workload figures 645 and 308 come from
@@ -125,57 +123,43 @@ Each stage is redone when the content of its inputs changes.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The slice rebuilt on this machine fails sign-off on six corner spacing
-  violations (run slice-15-rebuild, pending slice_corner_spacing). Its
-  ECO routes the changed nets with every other net frozen and then
-  routes again the frozen nets that its own corner check finds too close
-  to a new wire; here the findings stayed at 4 to 7 over four routes, and
-  a fifth route was killed for lack of memory, since the nested route
-  sessions hold the slice in memory once each (doc/slice.rst, Timing
-  ECO). The flow now keeps the last findings for sign-off to count
-  (`ECO_CORNER_KEEP`). Margins are thin (setup +4.7 ps at SS, hold
-  +1.6 ps at FF), and sign-off's notes on closing report hold inside a
-  block 4 to 6 ps worse in flat timing than alone; flat timing has not
-  been run on this slice. The slice's clock insertion delay is 351 ps at
-  SS in sign-off against the plan's 180 ps, and its final utilization
-  55.3% against 52 +- 3%.
-- On the views of the routed slice of run slice-13-route the top misses
-  by 712.9 ps after its clock tree at slice 7's scan outputs, which keep
-  a 500 ps outside budget, and by 196.2 ps at slice 7's up-link captures
-  (run top-18-cts). The west notch inputs, which missed by 176.7 ps on
-  placeholder views (run top-16-cts), are no longer among the worst,
-  since the notch channels have rows for the port repeaters beside the
-  pins. The route stage's global route keeps 3,415 overflow, 1,772 of it
-  at the column's northeast corner on the host response wires and 1,390
-  at its northwest top on the up-links of slices 3 and 4 (run
-  top-19-groute, 5,658 before). There the wires from the column out to
-  the slice clock pins take M2 and M4, slice 2's below its layer range,
-  and the pins spread from 28 ps after the tree to 169 ps, so setup falls
-  to -612 ps at slice 7's captures and hold at FF to -108 ps. The router
-  keeps its clock layers for nets without a leaf, and a spacing rule that
-  moved these wires to M6 at a first route stopped the stage's route with
-  GRT-0229 (run top-20-groute). On M2 to M4 alone the rule holds the pins
-  within 17.3 ps of the tree at a first route, but with overflow left the
-  router drops it net by net (GRT-0273). Trial routes on a rebuilt top
-  (run top-22-trials, placeholder views) put the overflow that ten rounds
-  leave, about 2,400, in the two 10 um openings beside slice 4 over the
-  column's top and where the host wires turn into the column at slice 5's
-  corner; 25 rounds take it to 1,621 only by detours that cost slice 7's
-  up-links 1.1 ns, and neither the strip's register order, wider notch
-  channels nor a street at the column's top moved it. Raising the upper
-  leg by more than 1.4 um would widen the 10.5 um channel between the
-  legs past the 12 um limit. Since run top-23-capacity slice 3 is
-  mirrored, the global route holds back a tenth of M4 to M7 rather than
-  a quarter, and the slice clock wires take M6 and M7 by the router's
-  resistance-aware layer assignment: on placeholder views the route
-  stage keeps 926 overflow units, 707 of them in two 5 um squares at the
-  column's northeast corner, which three trials that moved the host
-  chains' buffers, repeaters and registers left unchanged.
-- On this machine the slice rebuilds to its views in about 2 hours 40
-  minutes, 1 hour 40 minutes of it in the detailed route on eleven
-  threads, and its sign-off takes 21 minutes (run slice-15-rebuild;
-  about 8.5 hours on the machine of runs slice-13-route and
-  slice-14-rebuild). The rebuild repeats the earlier run exactly through
+- The slice's margins are thin (setup +3.8 ps at SS, hold +1.8 ps at FF,
+  run slice-16-clean), and sign-off's notes on closing report hold
+  inside a block 4 to 6 ps worse in flat timing than alone; flat timing
+  has not been run on these views. The slice's clock insertion delay is
+  about 351 ps at SS against the plan's 180 ps, and its final
+  utilization 55.3% against 52 +- 3%. The ECO's frozen route leaves new
+  wires too close to frozen ones at convex corners, so the stage routes
+  the whole slice again from its guides whenever its corner check finds
+  any, which costs as much as the route stage's detailed route
+  (doc/slice.rst, Timing ECO).
+- The top's route stage's global route keeps 1,360 overflow units after
+  its repairs (run top-25-links): 790 at the column's northeast corner,
+  where 80 to 90% of the nets are the host response and writeback
+  chains, 328 over slices 5 to 7 in the link band, where the link wires
+  of slices 6 and 7 run west on M6, the only layer across a slice, and
+  131 at the column's northwest top. A fresh global route of the
+  repaired top kept 1,099. The host response's assembly and output
+  registers, placed in the channel above slices 5 to 7 under their pins,
+  would bring the beat bus (about 240 wires) rather than the 576 port
+  bits across the corner; that has not been tried. Detailed routing
+  waits for the overflow.
+- How the top came to its present overflow, in short: rows in the notch
+  channels for the port repeaters (run top-18-cts), resistance-aware
+  layers for the wires out to the slice clock pins, which had taken M2
+  and M4 and spread the pins over 169 ps (runs top-19-groute to
+  top-23-capacity), slice 3 mirrored and a tenth of M4 to M7 held back
+  at global route (3,415 overflow units in run top-19-groute, 1,202 in
+  run top-24-hardened). A spacing rule on the clock wires, 25 rounds of
+  overflow removal, the strip's register order, wider notch channels and
+  moves of the host chains' buffers and registers were tried and not
+  kept (runs top-20-groute, top-22-trials, top-23-capacity).
+- On this machine the slice rebuilds to its views in about 4 hours 40
+  minutes on eleven threads, 1 hour 40 minutes of it in the route
+  stage's detailed route and 1 hour 51 minutes in the ECO's clean route,
+  and its sign-off takes 21 to 24 minutes (runs slice-15-rebuild and
+  slice-16-clean; about 8.5 hours to the route on the machine of runs
+  slice-13-route and slice-14-rebuild). The rebuild repeats the earlier run exactly through
   global route; the detailed router's passes differ slightly between
   machines at the same thread count.
 - The order of an atomic and a later writeback of its line is free in
@@ -186,9 +170,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   table has taken an atomic only from the atomic's first request on
   `su_req` (doc/verification.rst).
 - The slice RTL is frozen at commit 388d7a6, the RTL of its route
-  (runs/rtl-freeze-slice.rst). The top's RTL is not frozen, since slice
-  7's up-link captures miss by 196 ps on the routed slice's views and a
-  register stage in that link is one of the ways out (run top-18-cts).
+  (runs/rtl-freeze-slice.rst). The top's RTL is not frozen. Its last
+  change gates the slice scan chains with `scan_en` (commit ecd9ce4,
+  called for by slice 7's `scan_out[39]` at -407.9 ps in run
+  top-24-hardened); slice 7's up-link captures, which missed by 194 ps,
+  meet setup since the link buffers (run top-25-links).
 - The top has no route, GDS or `signoff run` verdict, so `make signoff`
   has not been run to its end.
 - The slice's VSS drops 1.28% at 1.25 times full load against its 1.0%
