@@ -120,7 +120,7 @@ passed on the current design.
      - minor
      - Target 220 ps, equal for all eight slices.
      - top-level clock tree latency report
-     - open: on the routed slice's views the slice pins are reached at 320.1 to 347.6 ps at SS and 199.9 to 231.1 ps at FF after the tree, set by slices 2 to 4, 330 to 445 um from ``clk`` (top-18-cts), and at 339.1 to 508.5 ps at SS at the route stage's global route, where the wires out to the pins take M2 and M4 (top-19-groute); 297 to 321 ps with placeholder views in top-12-cts; on placeholder views a 2 um spacing rule on M2 to M4 for the eight wires keeps the pins within 17.3 ps of the tree's estimate at a first route (270.1 to 321.5 ps at SS against 267.4 to 418.2 ps without it), but the global router drops the rule net by net while overflow remains (GRT-0273), so it is not in the flow (top-22-trials); with the router's resistance-aware layer assignment, in the route stage since run top-23-capacity, the wires run on M6 and M7, and on the rebuilt slice's views the pins read 300.3 to 349.7 ps at SS at global route (top-24-hardened)
+     - open: on the rebuilt slice's views with the link buffers the slice pins are reached at 320.6 to 365.5 ps at SS after the tree and 302.0 to 347.0 ps at SS at the route stage's global route (top-25-links); on the routed slice's views the slice pins are reached at 320.1 to 347.6 ps at SS and 199.9 to 231.1 ps at FF after the tree, set by slices 2 to 4, 330 to 445 um from ``clk`` (top-18-cts), and at 339.1 to 508.5 ps at SS at the route stage's global route, where the wires out to the pins take M2 and M4 (top-19-groute); 297 to 321 ps with placeholder views in top-12-cts; on placeholder views a 2 um spacing rule on M2 to M4 for the eight wires keeps the pins within 17.3 ps of the tree's estimate at a first route (270.1 to 321.5 ps at SS against 267.4 to 418.2 ps without it), but the global router drops the rule net by net while overflow remains (GRT-0273), so it is not in the flow (top-22-trials); with the router's resistance-aware layer assignment, in the route stage since run top-23-capacity, the wires run on M6 and M7, and on the rebuilt slice's views the pins read 300.3 to 349.7 ps at SS at global route (top-24-hardened)
    * - DR-14
      - 1,230 scale-up pins on M5 and M7 alone need 120 um of edge.
      - minor
