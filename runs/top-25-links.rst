@@ -113,6 +113,41 @@ OpenSTA session on ``5_1_grt.odb`` with the global route's parasitics.
    the column, the port repeaters in the notch channels, the link
    buffers in the channels beside slices 0, 2 and 3, 4, 6 and 7.
 
+Trial: host response registers in the channel
+----------------------------------------------
+
+The host response's 576 output registers, the gates that feed each of
+them alone and the 448 assembly registers (1,824 cells) were fixed in
+the channel above slices 5 to 7, nearest to each bit's pin, in a
+placement of its own (a copy of ``link_band.tcl`` with a script that is
+not committed), so that the beat bus rather than the port bits would
+cross the column's northeast corner. Trial global routes of the
+placement (``flow/top/groute.tcl``, ten rounds, ideal clocks, four and
+three threads) against the same trial on this run's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial global route of the placement
+     - this run's placement
+     - response registers in the channel
+   * - overflow
+     - 950
+     - 834
+   * - the column's northeast corner
+     - 683 (host_rsp net names 954, internal 2,343)
+     - 654 (host_rsp 402, internal 2,578)
+   * - worst setup, TNS (ideal clocks)
+     - -87.4 ps, -3.5 ns
+     - -137.0 ps, -0.9 ns
+
+The host response nets in the corner fell by more than half, but the
+corner's overflow only by 29 units, since the top's internal nets hold
+most of it. The trial placement's worst path was the top's own scan
+chain 7, which the stitch by location ended at a moved output register,
+out to ``scan_out[7]`` (-244.6 ps after placement). The change is not
+kept.
+
 What it tells
 -------------
 
@@ -126,7 +161,8 @@ What it tells
   channels beside their buffers. The column's northeast corner keeps
   790.
 - Detailed routing was not started, because the overflow is not near
-  zero.
+  zero. Moving the host response registers to their pins does not clear
+  the corner, whose overflow is mostly the top's internal nets.
 
 Not run
 -------

@@ -139,11 +139,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   chains, 328 over slices 5 to 7 in the link band, where the link wires
   of slices 6 and 7 run west on M6, the only layer across a slice, and
   131 at the column's northwest top. A fresh global route of the
-  repaired top kept 1,099. The host response's assembly and output
-  registers, placed in the channel above slices 5 to 7 under their pins,
-  would bring the beat bus (about 240 wires) rather than the 576 port
-  bits across the corner; that has not been tried. Detailed routing
-  waits for the overflow.
+  repaired top kept 1,099. With the host response's assembly and output
+  registers placed in the channel above slices 5 to 7 under their pins,
+  a trial route kept 654 units in the corner against 683, since the
+  top's internal nets hold most of it (run top-25-links, not kept).
+  Detailed routing waits for the overflow.
 - How the top came to its present overflow, in short: rows in the notch
   channels for the port repeaters (run top-18-cts), resistance-aware
   layers for the wires out to the slice clock pins, which had taken M2
