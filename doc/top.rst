@@ -730,6 +730,10 @@ inputs change:
    * - ``make top-final``
      - parasitics at each corner, final reports, GDS
      - ``final_pre.tcl``, ``final_post.tcl``, ``route_image.tcl``
+   * - ``make top-handoff``
+     - Liberty views at SS, TT and FF, abstract LEF, listed with the final
+       netlist, SPEF, SDC and GDS
+     - ``views.tcl``
 
 The detailed route stops after the router's first pass
 (``DETAILED_ROUTE_END_ITERATION = 0``; the router counts its passes from 0
@@ -794,7 +798,7 @@ Scale-up pins
 -------------
 
 The 1,220 bits of ``su_req`` and ``su_rsp`` do not fit on M5 and M7 alone
-within the column's 103 um (design review, DR-14), so ``pins.tcl`` puts
+within the width of a slice cell, 103 um (design review, DR-14), so ``pins.tcl`` puts
 them on every second track of M3, M5 and M7 under the column, clear of
 the core grid's straps, the request west of ``clk`` and the response
 east of it. ``make top-check-pins`` (``scripts/check_top_pins.tcl``)
@@ -851,6 +855,18 @@ median 39 um from their pins against 203 um in ``top-16-cts``. The
 sets them. Moving them beside their pins as well was tried in the same
 run and not kept, because their wires to the strip then crossed the
 corner as repeater chains and its overflow rose.
+
+The column is 32.4 um wider than a slice cell, three strap pitches, so
+slices 5 to 7 sit that far east of the plan's grid. With the column as
+wide as a cell, the rows of the column reached the channel above slices 5
+to 7 and the notch channel only through an opening about 9 um wide
+between slice 4's southeast corner and slice 5's northwest corner. The
+host response and writeback wires, 1,152 of them, turned east there, and
+those that found no track spilled onto M6 over both slices' corners. In
+run top-25-links the 30 by 40 um round that opening held 790 of the 1,360
+overflow units. The wider column opens 42 um of rows between the two corners, and
+a trial route of the placement kept 191 overflow units, none of them at
+the corner, against 950 on the narrower column (run top-26-column).
 
 The column's northeast corner, where the wires of both notch edges enter,
 carries a partial placement blockage 52 by 54 um that

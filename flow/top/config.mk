@@ -152,12 +152,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export ENABLE_RESISTANCE_AWARE = 1
 
 # Detailed route
-# The router's iterations are bounded, so a congested route ends with its violations counted.
-# Its first pass over the top with the global route's overflow took 80 minutes on nine
-# threads and left 30,404 violations (run top-21-route), and each further pass visits the
-# whole top again, so the first full route of the top stops after that pass. The router
-# counts its passes from 0 and stops after the one that is named.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router runs its passes until the top is clean or they end. While the global route
+# overflowed, the first route of the top was bounded to one pass, which took 80 minutes on
+# nine threads and left 30,404 violations at 3,415 overflow units (run top-21-route).
 
 # Final report
 # Parasitics are read at each corner, and the routed top gets its figures and pictures.

@@ -13,7 +13,7 @@ the first region below that holds its centre, and each net name to a group: the 
 down-link wires of one slice, a host or scale-up port, or the top's internal nets.
 
 The regions are in um on the top's outline for the slice of the committed slice flow (die
-619.488 by 570.240 um, column from 206.496 to 309.744 um, notch corner at 320.112, 324.0).
+651.888 by 570.240 um, column from 206.496 to 342.144 um, notch corner at 320.112, 324.0).
 A report line that does not parse stops the script with an error.
 """
 import re
@@ -21,12 +21,12 @@ import sys
 
 # name, x low, y low, x high, y high
 REGIONS = [
-    ("column northeast corner", 280.0, 240.0, 340.0, 335.0),
+    ("column northeast corner", 290.0, 240.0, 362.0, 335.0),
     ("column northwest top", 185.0, 250.0, 245.0, 345.0),
-    ("over slices 5 to 7, link band", 309.744, 0.0, 619.488, 120.0),
+    ("over slices 5 to 7, link band", 342.144, 0.0, 651.888, 120.0),
     ("over slices 0 and 1, link band", 0.0, 0.0, 206.496, 120.0),
-    ("column", 206.496, 0.0, 309.744, 290.12),
-    ("notch channels", 299.0, 240.0, 619.488, 330.0),
+    ("column", 206.496, 0.0, 342.144, 290.12),
+    ("notch channels", 299.0, 240.0, 651.888, 330.0),
     ("elsewhere", 0.0, 0.0, 1e9, 1e9),
 ]
 

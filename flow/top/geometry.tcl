@@ -14,7 +14,13 @@ namespace eval ::geometry {
     variable core_margin 1.08
     variable column_width [expr {ceil(($slice_width + $channel) / 0.432 - 1e-6) * 0.432}]
     variable leg_height [expr {ceil(($slice_height + $channel) / 1.08 - 1e-6) * 1.08}]
-    variable die_width [expr {6 * $column_width}]
+    # The column is wider than a slice cell by three strap pitches, which moves slices 5 to 7
+    # east. Between slice 4's southeast corner and slice 5's northwest corner the column then
+    # opens 42 um of rows instead of 9 um to the channel above slices 5 to 7, where the host
+    # response and writeback wires turn east. Through the narrow opening they spilled onto M6
+    # over both slices' corners, which held most of the overflow (top-25-links).
+    variable column_extension 32.4
+    variable die_width [expr {6 * $column_width + $column_extension}]
     variable die_height [expr {2 * $leg_height}]
 
     # The notch is drawn back from the slice grid on both edges. East of slice 4 the upper leg
@@ -41,7 +47,7 @@ namespace eval ::geometry {
 
     # Top logic column, from the south edge to the inner corner
     variable column_left [expr {2 * $column_width}]
-    variable column_right [expr {3 * $column_width}]
+    variable column_right [expr {3 * $column_width + $column_extension}]
 
     # Band of the down-link registers, given by its distance below the column's top and its
     # height, 96 rows, which leaves the registers and their selects at a third of its area, below
@@ -96,6 +102,13 @@ namespace eval ::geometry {
         return [expr {$first + $steps * $pitch}]
     }
 
+    # Return the left edge in um of a slice cell, given by its column and leg
+    proc cell_left {column leg} {
+        variable column_width
+        variable column_extension
+        return [expr {$column * $column_width + ($leg == 0 && $column >= 3 ? $column_extension : 0.0)}]
+    }
+
     # Return the link channels as {left bottom right top} in um
     proc link_regions {} {
         variable slice_cells
@@ -113,7 +126,7 @@ namespace eval ::geometry {
             if {$neighbour < 0 || $neighbour > 5 || ($leg == 0 && $neighbour == 2)} {
                 continue
             }
-            set edge [expr {max($column, $neighbour) * $column_width}]
+            set edge [expr {[cell_left [expr {max($column, $neighbour)}] $leg]}]
             set half_gap [expr {($column_width - $slice_width) / 2}]
             set slice_bottom [expr {$leg * $leg_height + ($leg_height - $slice_height) / 2}]
             set region [list [expr {$edge - $half_gap + $channel_halo}] [strap_gap $slice_bottom -1] \
@@ -175,7 +188,7 @@ namespace eval ::geometry {
         set column_west [expr {$column_left - $channel / 2}]
         set column_east [expr {$column_right + $channel / 2}]
         set column_top [expr {$leg_height + $channel / 2}]
-        set slice_east [expr {$column_right - ($column_width - $slice_width) / 2 + $channel_halo}]
+        set slice_east [expr {3 * $column_width - ($column_width - $slice_width) / 2 + $channel_halo}]
         set slice_top [expr {($leg_height + $slice_height) / 2 + $channel_halo}]
         return [list \
             [list $column_west 0.0 $column_east $column_top] \

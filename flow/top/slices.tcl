@@ -23,7 +23,7 @@ if {[dict size $slices] != [llength $geometry::slice_cells]} {
 # place_macro moves each copy onto the track grid, so the link pins land on tracks.
 dict for {number inst} $slices {
     lassign [lindex $geometry::slice_cells $number] column leg orientation
-    set x [expr {$column * $geometry::column_width + ($geometry::column_width - $geometry::slice_width) / 2}]
+    set x [expr {[geometry::cell_left $column $leg] + ($geometry::column_width - $geometry::slice_width) / 2}]
     set y [expr {$leg * $geometry::leg_height + ($geometry::leg_height - $geometry::slice_height) / 2}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus LOCKED
