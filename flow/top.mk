@@ -25,12 +25,13 @@ TOP_SLICE_PORTS ?= $(SLICE_RTL)
 TOP_VIEW_DIR     = $(TOP_WORK)/slice
 ifeq ($(TOP_SLICE_VIEWS),hardened)
 TOP_VIEW_INPUTS  = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/rau_slice_slow.lib \
-                   $(SLICE_RESULTS)/rau_slice_fast.lib $(FLOW_ROOT)/flow/top/abstract.tcl
+                   $(SLICE_RESULTS)/rau_slice_typical.lib $(SLICE_RESULTS)/rau_slice_fast.lib \
+                   $(FLOW_ROOT)/flow/top/abstract.tcl
 else
 TOP_VIEW_INPUTS  = $(TOP_SLICE_PORTS) $(FLOW_ROOT)/flow/top/slice_placeholder.tcl
 endif
 
-.PHONY: top-views top-synth top-floorplan top-place top-groute top-cts top-grt top-route top-final
+.PHONY: top-views top-synth top-floorplan top-place top-groute top-cts top-grt top-route top-final top-handoff
 top-views: $(TOP_STAMPS)/top-views.done
 top-synth: $(TOP_STAMPS)/top-synth.done
 top-floorplan: $(TOP_STAMPS)/top-floorplan.done
@@ -40,6 +41,7 @@ top-cts: $(TOP_STAMPS)/top-cts.done
 top-grt: $(TOP_STAMPS)/top-grt.done
 top-route: $(TOP_STAMPS)/top-route.done
 top-final: $(TOP_STAMPS)/top-final.done
+top-handoff: $(TOP_STAMPS)/top-handoff.done
 
 # Slice abstract and timing views
 $(TOP_STAMPS)/top-views.sha: flow-always
@@ -50,7 +52,8 @@ ifeq ($(TOP_SLICE_VIEWS),hardened)
 	@mkdir -p $(TOP_VIEW_DIR)
 	SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SLICE_ABSTRACT=$(TOP_VIEW_DIR)/rau_slice.lef \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=slice_abstract
-	cp $(SLICE_RESULTS)/rau_slice_slow.lib $(SLICE_RESULTS)/rau_slice_fast.lib $(TOP_VIEW_DIR)/
+	cp $(SLICE_RESULTS)/rau_slice_slow.lib $(SLICE_RESULTS)/rau_slice_typical.lib $(SLICE_RESULTS)/rau_slice_fast.lib \
+	    $(TOP_VIEW_DIR)/
 else
 	SLICE_RTL="$(TOP_SLICE_PORTS)" $(TOP_ORFS) run-yosys \
 	    RUN_YOSYS_ARGS="-q -c $(FLOW_ROOT)/flow/top/slice_placeholder.tcl"
@@ -131,6 +134,27 @@ $(TOP_STAMPS)/top-final.done: $(TOP_STAMPS)/top-final.sha
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	@cat $(TOP_REPORTS)/top_final.txt
+	@touch $@
+
+# Hand-off views: Liberty at SS, TT and FF, each in a session with its corner alone, and the
+# abstract, written in the SS session, beside the final netlist, SPEF, SDC and GDS.
+# The top's settings name no typical libraries, so the TT session is given the platform's
+# typical cells and the slice's TT view on the command line.
+TOP_HANDOFF = $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc rau_top.lef \
+              rau_top_slow.lib rau_top_typical.lib rau_top_fast.lib)
+TOP_VIEWS   = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl
+
+$(TOP_STAMPS)/top-handoff.sha: $(TOP_STAMPS)/top-final.done flow-always
+	$(call write_manifest,$(TOP_STAMPS)/top-final.sha $(TOP_HOOKS)/views.tcl \
+	    $(TOP_VIEW_DIR)/rau_slice_typical.lib)
+
+$(TOP_STAMPS)/top-handoff.done: $(TOP_STAMPS)/top-handoff.sha
+	rm -f $(TOP_RESULTS)/rau_top.lef $(TOP_RESULTS)/rau_top_*.lib
+	TOP_ABSTRACT=$(TOP_RESULTS)/rau_top.lef $(TOP_VIEWS) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_typical CORNERS=typical \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_VIEW_DIR)/rau_slice_typical.lib'
+	$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	@ls -l $(TOP_HANDOFF)
 	@touch $@
 
 # Hold the scale-up pins to the plan's answer to DR-14: alternate M3, M5 and M7 tracks within
