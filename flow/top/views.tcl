@@ -32,5 +32,32 @@ puts "Wrote $view"
 # Write the abstract when asked
 if {[info exists ::env(TOP_ABSTRACT)]} {
     write_abstract_lef -bloat_occupied_layers $::env(TOP_ABSTRACT)
-    puts "Wrote $::env(TOP_ABSTRACT)"
+
+    # Open the notch in every blockage
+    # The stock abstract blocks the top's bounding box, which would cover the notch and the
+    # host pins on its edges. Each full-height blockage is cut into the L's two legs.
+    source [file join [file dirname [info script]] geometry.tcl]
+    set lef [open $::env(TOP_ABSTRACT)]
+    set text [read $lef]
+    close $lef
+    set legs 0
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent left bottom right top]
+            && abs($right - $geometry::die_width) < 0.001 && abs($top - $geometry::die_height) < 0.001} {
+            lappend lines [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent $left $bottom $right $geometry::corner_y]
+            lappend lines [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent $left $geometry::corner_y \
+                $geometry::corner_x $top]
+            incr legs
+        } else {
+            lappend lines $line
+        }
+    }
+    if {$legs == 0} {
+        error "the abstract has no blockage over the whole top to cut at the notch"
+    }
+    set lef [open $::env(TOP_ABSTRACT) w]
+    puts -nonewline $lef [join $lines "\n"]
+    close $lef
+    puts "Wrote $::env(TOP_ABSTRACT), $legs blockages cut at the notch"
 }
