@@ -31,7 +31,7 @@ else
 TOP_VIEW_INPUTS  = $(TOP_SLICE_PORTS) $(FLOW_ROOT)/flow/top/slice_placeholder.tcl
 endif
 
-.PHONY: top-views top-synth top-floorplan top-place top-groute top-cts top-grt top-route top-final top-handoff
+.PHONY: top-views top-synth top-floorplan top-place top-groute top-cts top-grt top-route top-eco top-final top-handoff
 top-views: $(TOP_STAMPS)/top-views.done
 top-synth: $(TOP_STAMPS)/top-synth.done
 top-floorplan: $(TOP_STAMPS)/top-floorplan.done
@@ -40,6 +40,7 @@ top-groute: $(TOP_STAMPS)/top-groute.done
 top-cts: $(TOP_STAMPS)/top-cts.done
 top-grt: $(TOP_STAMPS)/top-grt.done
 top-route: $(TOP_STAMPS)/top-route.done
+top-eco: $(TOP_STAMPS)/top-eco.done
 top-final: $(TOP_STAMPS)/top-final.done
 top-handoff: $(TOP_STAMPS)/top-handoff.done
 
@@ -125,14 +126,30 @@ $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-grt.done
 	-@grep 'Number of violations' $(TOP_LOGS)/5_2_route.log | tail -1
 	@touch $@
 
+# Timing ECO on the routed top, then the clean route when the ECO's frozen route left
+# corner spacing findings. From here on the SLVT cells are read as well, since the ECO may
+# swap cells to them.
+TOP_ROUTED_VT   = RVT LVT SLVT
+TOP_ORFS_ROUTED = $(TOP_ORFS) ASAP7_USE_VT="$(TOP_ROUTED_VT)"
+
+$(TOP_STAMPS)/top-eco.sha: $(TOP_STAMPS)/top-route.done flow-always
+	$(call write_manifest,$(TOP_STAMPS)/top-route.sha $(ECO_TCL) $(ECO_ROUTE_TCL),$(call top_settings,GDS); \
+	    echo "$(TOP_ROUTED_VT)")
+
+$(TOP_STAMPS)/top-eco.done: $(TOP_STAMPS)/top-eco.sha
+	$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco
+	ECO_CLEAN=1 ECO_INPUT=5_route.odb ECO_SDC=5_route.sdc \
+	    $(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_5_eco_clean
+	@touch $@
+
 # Final database, parasitics, reports and GDS
-$(TOP_STAMPS)/top-final.sha: $(TOP_STAMPS)/top-route.done flow-always
-	$(call write_manifest,$(TOP_STAMPS)/top-route.sha $(TOP_CONFIG) \
+$(TOP_STAMPS)/top-final.sha: $(TOP_STAMPS)/top-eco.done flow-always
+	$(call write_manifest,$(TOP_STAMPS)/top-eco.sha $(TOP_CONFIG) \
 	    $(addprefix $(TOP_HOOKS)/,final_pre.tcl final_post.tcl route_image.tcl))
 
 $(TOP_STAMPS)/top-final.done: $(TOP_STAMPS)/top-final.sha
-	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS_ROUTED) do-finish
+	$(TOP_ORFS_ROUTED) do-gds
 	@cat $(TOP_REPORTS)/top_final.txt
 	@touch $@
 
@@ -142,7 +159,7 @@ $(TOP_STAMPS)/top-final.done: $(TOP_STAMPS)/top-final.sha
 # typical cells and the slice's TT view on the command line.
 TOP_HANDOFF = $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc rau_top.lef \
               rau_top_slow.lib rau_top_typical.lib rau_top_fast.lib)
-TOP_VIEWS   = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl
+TOP_VIEWS   = $(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(TOP_HOOKS)/views.tcl
 
 $(TOP_STAMPS)/top-handoff.sha: $(TOP_STAMPS)/top-final.done flow-always
 	$(call write_manifest,$(TOP_STAMPS)/top-final.sha $(TOP_HOOKS)/views.tcl \

@@ -161,6 +161,19 @@ export ENABLE_RESISTANCE_AWARE = 1
 export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
 
+# Timing ECO
+# The routed top is repaired once more with the resizer (ECO_MODE = full): setup by
+# threshold swaps and sizing, slew and capacitance, and hold at both corners. The new and
+# resized cells are legalized with the rest locked, and the nets they touch are routed with
+# every other net frozen (flow/common/eco.tcl). At the route stage's global route the top
+# kept 319 slew violations, up to 647 ps, on wires that the stage routed again after its
+# repair, and setup at the window match's input paths missed by 66.3 ps (run top-26-column).
+# The corner spacing check of the frozen route and the clean route after it are the slice's.
+export ECO_MODE            = full
+export ECO_CORNER_SPACING  = M1 0.018 M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040
+export ECO_CORNER_ROUNDS   = 0
+export ECO_CORNER_KEEP     = 1
+
 # GDS
 # The placeholder slice has no layout, so its cell stays empty in the top's GDS until the
 # hardened slice's GDS is given.
