@@ -15,3 +15,16 @@ if {[info commands ::read_spef_once] eq ""} {
         }
     }
 }
+
+# Keep the notch's obstructions when the final report clears the routing obstructions
+# The L's notch is blocked by obstructions that OpenROAD marks as system created, and
+# destroying one of them stops the final report (ODB-1111).
+if {[info commands ::odb::dbObstruction_destroy_any] eq ""} {
+    rename ::odb::dbObstruction_destroy ::odb::dbObstruction_destroy_any
+    proc ::odb::dbObstruction_destroy {obstruction} {
+        if {[$obstruction isSystemReserved]} {
+            return
+        }
+        ::odb::dbObstruction_destroy_any $obstruction
+    }
+}
