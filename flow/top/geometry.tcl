@@ -138,13 +138,16 @@ namespace eval ::geometry {
         return $regions
     }
 
-    # Return the x in um of the first strap of an added M5 pair for each link channel that
-    # no M5 pair of the core grid crosses whole, so that its rails reach the grid. The
-    # channel between slices 6 and 7 lies between two pairs.
-    proc link_straps {} {
+    # Return the x in um of the first strap of an added pair on a layer (M5 or M7) for each
+    # link channel that no pair of the core grid on that layer crosses whole, so that its
+    # rails reach the grid. The channel between slices 6 and 7 lies between two M5 pairs.
+    # On M7 the pair nearest the channel between slices 3 and 4 overlaps slice 4's halo and
+    # is cut away, which left that channel's rails and straps unconnected (PSM-0069 in the
+    # final report of run top-26-column).
+    proc link_straps {{layer M5}} {
         variable core_straps
         variable core_margin
-        lassign [dict get $core_straps M5] width spacing pitch offset
+        lassign [dict get $core_straps $layer] width spacing pitch offset
         set pair [expr {2 * $width + $spacing}]
         set added {}
         foreach region [link_regions] {
@@ -156,7 +159,7 @@ namespace eval ::geometry {
                 set high [expr {$low + $pair}]
                 if {$low >= $left && $high <= $right} {
                     set inside 1
-                } elseif {$high > $left && $low < $right} {
+                } elseif {$high > $left && $low < $right && $layer eq "M5"} {
                     error "an M5 strap pair crosses the edge of the link channel $region"
                 }
             }

@@ -44,11 +44,13 @@ set dense_count [expr {int(($geometry::leg_height - $dense_low) / $bump_pitch) +
 add_pdn_stripe -grid core -layer M8 -width $bump_width -spacing $gap -pitch $bump_pitch \
     -offset [expr {$dense_low - $core_y}] -number_of_straps $dense_count -starts_with GROUND
 
-# M5 straps for the link channels that no core M5 pair crosses (geometry.tcl)
-lassign [dict get $geometry::core_straps M5] width spacing pitch offset
-foreach x [geometry::link_straps] {
-    add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch \
-        -offset [expr {$x - $core_x}] -number_of_straps 1 -starts_with GROUND
+# M5 and M7 straps for the link channels that no core pair crosses (geometry.tcl)
+foreach layer {M5 M7} {
+    lassign [dict get $geometry::core_straps $layer] width spacing pitch offset
+    foreach x [geometry::link_straps $layer] {
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+            -offset [expr {$x - $core_x}] -number_of_straps 1 -starts_with GROUND
+    }
 }
 
 # Connect the layers
