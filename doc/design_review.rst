@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second review of the plan followed
-and added the cases R2-1 to R2-5. Each finding below has its fix and the
+and added the cases R2-1 to R2-5. Cases found later in the layout runs are
+numbered L-1 onwards. Each finding below has its fix and the
 test or run that covers it. The state is open until that test or run has
 passed on the current design.
 
@@ -216,3 +217,16 @@ passed on the current design.
        message waiting for the slice's table.
      - pipeline model run ``pipeline_one_entry``; bench run ``test=dr4``
      - passed (model and bench)
+   * - L-1
+     - With the column as wide as a slice cell, its rows reach the
+       channel above slices 5 to 7 only through a 9 um opening between
+       the corners of slices 4 and 5, and the 1,152 host response and
+       writeback wires turn there (790 of 1,360 overflow units at the
+       route stage's global route, run top-25-links).
+     - serious
+     - The column is 32.4 um wider than a slice cell and slices 5 to 7
+       sit that far east, which opens 42 um of rows between the corners.
+     - route stage's global route and detailed route of the top
+     - passed at the corner: no overflow there, 207 units elsewhere at
+       the end of the route stage, and 0 detailed route violations (run
+       top-26-column)

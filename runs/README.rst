@@ -444,3 +444,12 @@ slack at FF, and overflow the global router's.
      - 0 (global route of run slice-15-rebuild)
      - 0 router violations; sign-off's routing and drc pass
      - 8,805.66 um2 of cells, utilization 55.3% (sign-off)
+   * - top-26-column
+     - top
+     - column 32.4 um wider, slices 5 to 7 moved east; on the views of run slice-16-clean to detailed route (0 violations), final and GDS; ECO stopped
+     - -63.9 after the tree, -66.3 at global route, -111.5 final
+     - -1.0 after the tree, -1.1 at global route, -2.3 final
+     - -78.1 after the tree, -4.8 at global route, -50.8 final
+     - 207 at the end of the route stage (243 first route)
+     - 0 router violations; sign-off not ended
+     - 217,505 um2 design area at global route

@@ -122,3 +122,48 @@ pass took 22 minutes on twelve threads (34.8 GB at its peak) and left
 and the whole route took 77 minutes (37.7 GB at its peak). The antenna
 check after it found no net and no pin violation. This is the first top
 that the detailed router finished with no violation.
+
+ECO and final
+-------------
+
+``make top-eco`` (commit 8d38cb9) read the routed top with its own
+extraction: setup at SS -124.6 ps at 97 endpoints (TNS -2.7 ns), hold at
+FF -50.8 ps at 20, 611 pins over the slew limit. The resizer swapped 73
+cells to a faster threshold and left setup at -123.8 ps on ``slot_hit``,
+inserted 174 buffers for 464 slew violations and 24 hold buffers, and
+left hold at ``u_slice5/scan_in[1]`` at -10.2 ps. Its frozen route of the
+1,137 touched nets went from 5,310 violations to 10 and stayed there for
+eight passes, so the ECO was stopped and the final stage was run on the
+route stage's database instead::
+
+    make -C $FLOW_HOME ... ASAP7_USE_VT="RVT LVT SLVT" PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
+
+The final report first stopped on destroying the notch's system-created
+obstructions (ODB-1111, fixed in ``final_pre.tcl``), then on its drop
+analysis: ``Check connectivity failed on VDD`` (PSM-0069). The rails, the
+M5 strap and the M6 straps of the link channel between slices 3 and 4
+(x 202.3 to 210.7 um, y 290.2 to 398.2 um) are connected to nothing,
+because the core M7 pair nearest it overlaps slice 4's halo and is cut
+away. About 200 cells there, link buffers among them, have no supply.
+The run above therefore skips the flow's own drop analysis. ``pdn.tcl``
+now adds an M7 pair in such a channel; a floorplan with it
+(``check_power_grid``) lists only the unplaced cells at the origin, and
+the routed top does not have it yet.
+
+From ``top_final.txt``: setup at SS -111.5 ps, 92 endpoints, TNS -2.3
+ns; hold at FF -50.8 ps, 40 endpoints; 611 slew violations.
+
+The setup miss is an RTL structure: the window match computes
+``slot_hit`` from ``host_req_data`` in the arrival cycle, through about
+ten gates behind a 350 ps budget, and its registers are clocked 104 ps
+before the mean arrival that the budget counts from, while paths from
+``slot_hit`` back to itself miss by 30.6 ps, so neither skew nor
+threshold swaps close it.
+
+Not run or not judged
+---------------------
+
+``signoff run signoff/rau_top.toml --record`` on this final was started
+(build/signoff/top-26) and had not ended when this record was written.
+The hand-off views (``make top-handoff``) and the project's own checks
+were not run on this top.

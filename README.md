@@ -15,14 +15,13 @@ DRC, LVS, equivalence, gate-level simulation, setup +3.8 ps at SS, hold
 +1.8 ps at FF, clock slew 44.0 ps, IR drop 0.50%, power 16.28 mW), after
 its ECO's clean route took out the six corner spacing violations that
 failed run slice-15-rebuild. The slice RTL is frozen
-(runs/rtl-freeze-slice.rst). The top has no detailed route, GDS or
-sign-off verdict. On the slice's views, with a buffer beside each slice
-output in the channels between slices and the slice scan chains gated
-by `scan_en`, its route stage's global route misses setup by 21.2 ps at
-six endpoints and meets hold at FF (+1.6 ps), but keeps 893 overflow
-units after its rounds and 1,360 after its repairs, 790 of them at the
-column's northeast corner (run top-25-links; -407.9 ps and 1,202
-overflow in run top-24-hardened). `signoff/pending` lists every miss
+(runs/rtl-freeze-slice.rst). The top is routed and streamed to GDS but not signed off (run
+top-26-column). With its column 32.4 um wider than a slice cell, the
+route stage's global route ends with 207 overflow units (1,360 in run
+top-25-links) and the detailed route with 0 violations. The final top
+misses setup at SS by 111.5 ps at the window match's input paths, hold
+at FF by 50.8 ps, has 611 slew violations, and a link channel without
+supply, which the grid fixes from the next floorplan on. `signoff/pending` lists every miss
 with its figure.
 
 ![Routed slice](runs/slice-16-clean.png)
@@ -51,7 +50,7 @@ with its figure.
 | SLVT share | at most 35% | slice 1.1% after global route (652 of 61,013 cells), 0% placed at both levels | runs/slice-13-route; `make check-threshold`, placed databases of 2f3269a |
 | idle and two-slice power | at most 15% and 40% of full load | 12.2% and 34.6% on the globally routed slice, 9.3% and 32.3% after leakage recovery (estimates, placement views with ideal clocks) | `make check-power-ratio`, runs/slice-10-leakage |
 | static IR drop at 1.25 times full load | 3% per rail, shared 1% slice and 2% top | slice 1.28% (VSS) on the globally routed slice, over its share, top 1.04% (estimates, with no drop read at no load); signoff's own drop on the routed slice at full load was 3.51% (VSS) against 0.8% at the wait list's SRAM in run slice-12-route and is 0.50% (VSS) and 0.48% (VDD) in run slice-13-route | `make check-ir-margin`, doc/own_checks.rst, runs/checks-01-ir-offset, runs/slice-12-route, runs/slice-13-route |
-| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-16-clean, as in run slice-13-eco-final on the earlier machine); top: no routed database or GDS; one pass of the detailed router left 30,404 violations on an earlier top (run top-21-route) | runs/slice-16-clean, `signoff run` slice-16 |
+| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-16-clean, as in run slice-13-eco-final on the earlier machine); top: 0 detailed route violations and a GDS (run top-26-column), sign-off not ended, hand-off views not written | runs/slice-16-clean, `signoff run` slice-16 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS in run slice-16-clean on this machine: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +3.8 ps at SS, hold +1.8 ps at FF, clock slew 44.0 ps, IR drop 0.50%, power 16.28 mW); SIGNOFF FAIL in run slice-15-rebuild on six corner spacing violations that the ECO's frozen route left; SIGNOFF PASS in run slice-13-eco-final on the earlier machine | runs/slice-16-clean, runs/slice-15-rebuild, runs/slice-13-eco-final, `signoff run` slice-16 |
 
 Figures from runs on placeholder slice views, on placement parasitics or
