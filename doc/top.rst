@@ -735,13 +735,13 @@ inputs change:
        netlist, SPEF, SDC and GDS
      - ``views.tcl``
 
-The detailed route stops after the router's first pass
-(``DETAILED_ROUTE_END_ITERATION = 0``; the router counts its passes from 0
-and stops after the one named, so 1 gave two passes). That pass took 80
-minutes on nine threads and left 30,404 violations (run top-21-route),
-and each further pass visits the whole top again, so the first route of
-the top leaves the router's violations in place and goes on to GDS and
-sign-off with them counted.
+The detailed route runs its passes until the top is clean. On the wider
+column it started from 207 overflow units, left 28,010 violations after
+its first pass (22 minutes on twelve threads) and none after the
+seventeenth, in 77 minutes and at 37.7 GB (run top-26-column).
+``make top-eco`` then repairs the routed top with the resizer and routes
+the nets it touches with the rest frozen. Its first run stopped at 10
+violations of the frozen route and was not used.
 
 ``make top-groute`` is the trial global route of the placed top, with the
 congestion map and the wiring table of the column's edges. It does not
