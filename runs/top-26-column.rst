@@ -160,10 +160,48 @@ before the mean arrival that the budget counts from, while paths from
 ``slot_hit`` back to itself miss by 30.6 ps, so neither skew nor
 threshold swaps close it.
 
+Sign-off, partial
+-----------------
+
+``signoff run signoff/rau_top.toml -j 6 --record --out build/signoff/top-26``
+on this final had judged these groups when this record was written (the
+timing audits, drc and levels were still running, so there is no
+verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - lock, size, placement, crossings, design, equiv, coverage, rtl,
+       bench, parasitics, corners, macros, power, gatesim, routing
+     - pass
+   * - structure
+     - fail: host_snprsp_data[15:12] constant and 78 inputs unread
+       (reserved fields), not listed under ``[[allow]]``
+   * - grid
+     - fail: 2,784 supply pins on no net, the 1,392 link buffers, which
+       ``global_connect`` skipped as do-not-touch (ODB-0383); 1,811 pins
+       cut off in the link channel between slices 3 and 4
+   * - lvs
+     - fail: ``rau_slice`` is empty in the top's GDS
+   * - electrical
+     - fail: 611 pins over the slew limit at SS, up to 635 ps; 34 scan
+       ports meet logic with no buffer
+   * - slack
+     - fail: setup -124.7 ps at SS (97 endpoints, ``slot_hit``); hold
+       -11.3 ps at SS from ``host_req_data[17]``, -50.8 ps at FF from the
+       flit packer's ``first_credit[6]`` to slice 6's ``up_credit[2]``
+   * - ir
+     - error: the link buffers' current cannot be counted
+
+``link_buffers.tcl`` now ties each buffer's supplies before marking it,
+and the top's settings merge the slice's GDS (both after this run, not
+yet built).
+
 Not run or not judged
 ---------------------
 
-``signoff run signoff/rau_top.toml --record`` on this final was started
-(build/signoff/top-26) and had not ended when this record was written.
+The full sign-off run had not ended when this record was written.
 The hand-off views (``make top-handoff``) and the project's own checks
 were not run on this top.

@@ -178,3 +178,9 @@ export ECO_CORNER_KEEP     = 1
 # The placeholder slice has no layout, so its cell stays empty in the top's GDS until the
 # hardened slice's GDS is given.
 export GDS_ALLOW_EMPTY = fakeram.*|rau_slice
+
+# The hardened slice's layout is merged in, so that the top's GDS holds the slice as drawn.
+# Without it sign-off's LVS found rau_slice empty (run top-26-column).
+ifeq ($(TOP_SLICE_VIEWS),hardened)
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/results/asap7/rau_slice/base/6_final.gds
+endif

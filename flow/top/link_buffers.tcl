@@ -145,6 +145,13 @@ foreach inst [$block getInsts] {
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $load_net
+
+        # Tie the supplies before the buffer is kept from the resizer, since global_connect
+        # skips a cell marked do not touch (ODB-0383), which left all 1,392 buffers of run
+        # top-26-column without supply
+        foreach supply {VDD VSS} {
+            [$buffer findITerm $supply] connect [$block findNet $supply]
+        }
         $buffer setDoNotTouch 1
         dict lappend taken $y [list $x [expr {$x + $buffer_width}]]
         incr added
