@@ -164,9 +164,8 @@ Sign-off, partial
 -----------------
 
 ``signoff run signoff/rau_top.toml -j 6 --record --out build/signoff/top-26``
-on this final had judged these groups when this record was written (the
-timing audits, drc and levels were still running, so there is no
-verdict):
+on this final had judged these groups when this record was written (drc and levels
+were still running at 15:44, so there is no verdict):
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +193,12 @@ verdict):
        flit packer's ``first_credit[6]`` to slice 6's ``up_credit[2]``
    * - ir
      - error: the link buffers' current cannot be counted
+   * - exceptions, constrained, sdc, mutants (judged by 15:44)
+     - pass
+   * - clocks
+     - fail: port skew at SS 62.7 ps against 50 ps at
+       ``u_rsp_merge/host_rsp_valid`` (clocked at 586.3 ps, mean 649.0 ps),
+       one of 5,394 port registers
 
 ``link_buffers.tcl`` now ties each buffer's supplies before marking it,
 and the top's settings merge the slice's GDS (both after this run, not
