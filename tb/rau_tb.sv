@@ -729,18 +729,52 @@ module rau_tb;
 
   // runs
 
+  // Native throughput as a sustained rate. Each of four seeds starts from reset with its
+  // own random sequence, warms up for 2,500 cycles and is counted over the 20,000 cycles
+  // after that, long enough that the seeds agree within about 1%. The figure is the
+  // lowest seed's. Power is taken over the first seed's window.
+  localparam integer WORKLOAD_SEEDS = 4;
+  localparam integer WORKLOAD_WARM = 2500;
+  localparam integer WORKLOAD_WINDOW = 20000;
+
   task automatic run_workload();
     integer per_kcycle;
+    integer lowest;
+    integer highest;
+    integer run_seed;
     real start_ns;
     real end_ns;
+    real first_start_ns;
+    real first_end_ns;
     begin
-      start(400, 20000);
-      native_windows();
-      phase("native atomics on random lines, 400-cycle round trip");
-      measure(1000, 3000, 4'hF, 8'hFF, per_kcycle, start_ns, end_ns);
-      $display("FIGURE ops_per_kcycle %0d", per_kcycle);
-      $display("FIGURE steady_start_ns %0.1f", start_ns);
-      $display("FIGURE steady_end_ns %0.1f", end_ns);
+      start(400, WORKLOAD_SEEDS * (WORKLOAD_WARM + WORKLOAD_WINDOW + 3000) + 2000);
+      lowest = 1000;
+      highest = 0;
+      for (run_seed = 1; run_seed <= WORKLOAD_SEEDS; run_seed = run_seed + 1) begin
+        if (run_seed > 1) begin
+          wait_quiet(5000);
+          apply_reset(8);
+        end
+        random_state = 64'h2545_F491_4F6C_DD1D ^ {run_seed[31:0], 32'h9E37_79B9};
+        native_windows();
+        $display("workload seed %0d", run_seed);
+        phase("native atomics on random lines, 400-cycle round trip");
+        measure(WORKLOAD_WARM, WORKLOAD_WINDOW, 4'hF, 8'hFF, per_kcycle, start_ns, end_ns);
+        $display("workload seed %0d: %0d operations per 1000 cycles over %0d cycles after %0d of warm-up",
+                 run_seed, per_kcycle, WORKLOAD_WINDOW, WORKLOAD_WARM);
+        if (run_seed == 1) begin
+          first_start_ns = start_ns;
+          first_end_ns = end_ns;
+        end
+        if (per_kcycle < lowest)
+          lowest = per_kcycle;
+        if (per_kcycle > highest)
+          highest = per_kcycle;
+      end
+      $display("workload: lowest seed %0d, highest %0d operations per 1000 cycles", lowest, highest);
+      $display("FIGURE ops_per_kcycle %0d", lowest);
+      $display("FIGURE steady_start_ns %0.1f", first_start_ns);
+      $display("FIGURE steady_end_ns %0.1f", first_end_ns);
       wait_quiet(5000);
       if (u_remote.atomic_requests != u_host.atomics_expected) begin
         $display("MISMATCH %0.3f ns cycle %0d: %0d native atomics sent by the host, %0d atomic requests reached the remote side",
