@@ -1,6 +1,6 @@
 // Remote atomic slice
 module rau_slice #(
-    parameter ENTRIES = 35
+    parameter ENTRIES = 37
 ) (
     input clk,
     input rst_n,

@@ -1,6 +1,6 @@
 // Slice control
 module rau_slice_control #(
-    parameter ENTRIES = 35
+    parameter ENTRIES = 37
 ) (
     input clk,
     input reset_n,

@@ -36,7 +36,7 @@ package rau_tb_pkg;
   localparam [1:0] SNOOP_EITHER = 2'd2;
 
   // unit sizes at the default ENTRIES
-  localparam integer ENTRIES        = 35;
+  localparam integer ENTRIES        = 37;
   localparam integer SLOTS          = 64;
   localparam integer COPIES         = 64;
   localparam integer RECALL_FREE    = 4;
