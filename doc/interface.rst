@@ -583,7 +583,7 @@ Slice behaviour
 Pending table
 ~~~~~~~~~~~~~
 
-The table has ``ENTRIES`` entries (default 35, range 24 to 48). An entry
+The table has ``ENTRIES`` entries (default 37, range 24 to 48). An entry
 holds one line address and the operations on it. At most one operation
 per line is active at a time, and every other operation on the line
 waits on the line's wait list in arrival order.

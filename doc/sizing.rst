@@ -6,14 +6,15 @@ pending table in its slice. The number of entries, ``ENTRIES`` of
 ``rau_slice``, may lie between 24 and 48, and the unit must sustain 0.64
 native operations a cycle against a 400-cycle remote round trip. The value
 is chosen in two steps. The transaction model first finds the smallest
-value that sustains the target, and trial synthesis then picks the final
-value among those that do.
+value that sustains the target, and the testbench's workload run then
+finds the smallest value at which the RTL does.
 
 Entry lifetime
 --------------
 
-An operation holds its entry from the cycle in which it allocates to the
-cycle in which the slice takes its remote response. The cycles of one
+An operation holds its entry from the cycle in which the slice's table
+allocates it to the cycle in which the table retires it, which is the
+advance after the host response has left the send path. The cycles of one
 miss, counted from the cycle in which the request is valid on
 ``host_req``, are:
 
@@ -40,23 +41,31 @@ miss, counted from the cycle in which the request is valid on
      - ``su_req`` valid
    * - 407
      - ``su_rsp`` valid
-   * - 408
-     - response steered to its slice, down-link register
-   * - 409
-     - down-link wire, captured in the slice
    * - 410
-     - slice takes the response, entry freed
-   * - 411
-     - host response in the up-link register
+     - response beat on the down-link, captured in the slice
+   * - 411, 412
+     - two table cycles: entry looked up and value registered, then value
+       written and the entry moved to ``REPLY``
    * - 413
-     - response merge in the top
-   * - 415
+     - reply picked
+   * - 414 to 416
+     - send path S0 to S2, host response loaded into the up-link
+       register, entry moved to ``NEXT``
+   * - 417
+     - advance, entry retired
+   * - 419
+     - host response beat on the up-link
+   * - 422
      - ``host_rsp`` valid
 
-An entry is therefore held for 408 cycles, 8 of them inside the unit. If
-each slice carried exactly an eighth of the load and ``host_req`` never
-stopped, Little's law would set the floor at 0.64 × 408 / 8 = 32.6, or 33
-entries.
+An entry is therefore held for 414 cycles, 14 of them inside the unit, and
+``host_rsp`` follows ``su_rsp`` by 15 cycles. A request or snoop whose
+beat reaches the slice up to 6 cycles after the response beat still finds
+the entry. If each slice carried exactly an eighth of the load and
+``host_req`` never stopped, Little's law would set the floor at
+0.64 × 414 / 8 = 33.1, or 34 entries. An RFO takes its entry a cycle
+later, in cycle 4, and so does an atomic whose table cycle goes to the send
+path.
 
 The transaction model
 ---------------------
@@ -159,18 +168,49 @@ is native for none of them, 35 entries carry 327.0 operations per 1000
 cycles (lowest seed 323.1). This figure is reported beside the target and
 is not held to it.
 
-A return path two cycles longer than planned, run as a 402-cycle round
-trip, gives 635.2 operations per 1000 cycles at 34 entries and 653.1 at 35
-(lowest seed 649.6), so the smallest value stays at 35.
+The model's return path is six cycles shorter than the RTL's. Run with
+a 406-cycle round trip, which gives the model's entries the RTL's
+lifetime, it carries 629.1 operations per 1000 cycles at 34 entries
+(lowest seed 625.4), 646.8 at 35 (642.7), 664.3 at 36 (660.1) and 681.6 at
+37 (677.7), so by the model alone the smallest value stays at 35.
 
 Setting ``ENTRIES``
 -------------------
 
-Every value from 35 to 48 sustains the target. ``ENTRIES`` is set to the
-value in that range whose trial synthesis of ``rau_slice`` comes nearest
-24,000 cells. The slice was synthesized with the project's flow
-(``make slice-synth``, with ``VERILOG_TOP_PARAMS`` set to each value) from
-the RTL of the first full-size netlist:
+The workload run of the testbench measures the RTL in the same way, with
+four seeds from reset, each counted over 20,000 cycles after 2,500 cycles
+of warm-up. Run on copies of the RTL with ``ENTRIES`` set to each value,
+it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENTRIES``
+     - operations per 1000 cycles, seeds 1 to 4
+     - lowest seed
+   * - 35
+     - 623, 623, 630, 636
+     - 623
+   * - 36
+     - 637, 641, 646, 651
+     - 637
+   * - 37
+     - 655, 657, 663, 667
+     - 655
+   * - 38
+     - 670, 674, 680, 682
+     - 670
+
+The RTL carries about 3% less than the model with the same lifetime. Its
+table matches a parked request again only in a cycle in which no request
+is ready, spends three cycles on it, and starts a new attempt only after
+an entry has retired, so a slice that is driven alone with a request ready
+in every cycle carries 86% of the rate that its entries allow.
+``ENTRIES`` is 37, the smallest value at which every seed reaches 640.
+
+Trial synthesis of ``rau_slice`` with the project's flow (``make
+slice-synth``, with ``VERILOG_TOP_PARAMS`` set to each value) on the RTL of
+the first full-size netlist gave:
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +232,11 @@ the RTL of the first full-size netlist:
      - 10,762
      - 6,855
 
-The count grows with the table, and every value lies above 24,000, so the
-smallest value that sustains the target is also the nearest:
-``ENTRIES`` is 35. Most of the slice is fixed storage that does not scale
-with the table (the 64 line-copy tags, the link buffers and the slot free
-list), which is why the slice is nearly twice the first estimate.
+The count grows by about 150 cells an entry, so the choice between the
+values that sustain the target costs little area. Most of the slice is
+fixed storage that does not scale with the table (the 64 line-copy tags,
+the link buffers and the slot free list). The present RTL synthesizes to
+49,187 cells and 10,438 flops at 37 entries.
 
 Model self-test
 ---------------
@@ -216,7 +256,9 @@ What the model leaves out
 The model starts with every credit granted and every slice clock running,
 so it covers neither reset nor clock gating and ``idle_req``. A message
 that frees several beats returns their credits together rather than one
-pulse a cycle. An RFO frees its entry when the slice takes the line, not
+pulse a cycle. An entry frees when the slice takes the remote response,
+six cycles before the RTL's retires, and a parked request is matched again
+as soon as an entry frees. An RFO frees its entry when the slice takes the line, not
 when the last beat leaves for the host. The top's up-link buffers for
 host responses and other scale-up requests hold three beats in the model
 and one in the RTL, which sends a line beat by beat as credits return, so

@@ -13,7 +13,7 @@ computes it for steering.
 The ports, message formats, credit counts and ordering rules are those of
 *Acton-RAU interface*. This document describes how the slice implements
 them, so that you can follow a message through it in simulation and find
-the register that holds it. The one parameter is ``ENTRIES`` (default 35,
+the register that holds it. The one parameter is ``ENTRIES`` (default 37,
 legal 24 to 48).
 
 Every input goes straight into a register and every output comes straight

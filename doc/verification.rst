@@ -411,10 +411,10 @@ the findings are those of the design review.
        its allocating request, a line during its RFO, a held line and a
        full snoop-hold queue.
        Then a full table with an RFO and an atomic of one line parked
-       behind it. With N raised to 400, each of 35 lines in every slice
+       behind it. With N raised to 400, each of 37 lines in every slice
        gets two operations in consecutive cycles, so that every entry of
        every slice must hold back a second operation on its line. With N
-       at 200, the 35 entries of slice 0 are filled, and its first 35
+       at 200, the 37 entries of slice 0 are filled, and its first 37
        requests must name each entry once. Five requests park behind them,
        two on one new line, one on each of two more and one on a line in
        the table. Each new line is snooped as soon as its request leaves
@@ -815,7 +815,7 @@ Not covered
   pending table's load enable are seen only through the answers at the
   ports. ``make check-slice-gates`` watches the gates and the load enable
   in ``test=idle`` alone.
-- Values of ``ENTRIES`` other than the default of 35.
+- Values of ``ENTRIES`` other than the default of 37.
 - Reserved fields driven to one by the host, and 64-bit operations with
   ``addr[2]`` set.
 - A request followed within 16 cycles by a writeback of its line, a

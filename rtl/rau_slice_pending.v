@@ -1,6 +1,6 @@
 // Slice pending table
 module rau_slice_pending #(
-    parameter ENTRIES = 35
+    parameter ENTRIES = 37
 ) (
     input clk,
     input reset_n,
