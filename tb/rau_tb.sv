@@ -192,6 +192,10 @@ module rau_tb;
   integer host_responses_seen;
   integer flits_seen;
 
+  // mark the cycles of WRITE flits, to measure the line rate
+  integer write_mark [0:63];
+  integer write_marks;
+
   initial begin
     for (watch_index = 0; watch_index < WATCHES; watch_index = watch_index + 1) begin
       watch_addr[watch_index] = 48'd0;
@@ -203,6 +207,7 @@ module rau_tb;
     watch_count = 0;
     host_responses_seen = 0;
     flits_seen = 0;
+    write_marks = 64;
   end
 
   task automatic watch_end(input [319:0] half);
@@ -288,6 +293,10 @@ module rau_tb;
         host_responses_seen = host_responses_seen + 1;
       if (su_req_valid)
         flits_seen = flits_seen + 1;
+      if (su_req_valid && su_req_data[4:1] == OP_WRITE && write_marks < 64) begin
+        write_mark[write_marks] = cycle - 1;
+        write_marks = write_marks + 1;
+      end
       if (host_req_valid)
         for (watch_index = 0; watch_index < WATCHES; watch_index = watch_index + 1)
           if (watch_armed[watch_index] && watch_start[watch_index] < 0
@@ -941,6 +950,66 @@ module rau_tb;
     end
   endtask
 
+  // print the mean, least and most cycles between marks
+  task automatic show_intervals(input [8*24-1:0] what, input integer count, input integer marks [0:63]);
+    integer index;
+    integer gap;
+    integer least;
+    integer most;
+    begin
+      least = 1 << 30;
+      most = 0;
+      for (index = 1; index < count; index = index + 1) begin
+        gap = marks[index] - marks[index - 1];
+        if (gap < least)
+          least = gap;
+        if (gap > most)
+          most = gap;
+      end
+      $display("line rate: %0d %0s, one every %0.1f cycles on average, %0d to %0d apart",
+               count, what, 1.0 * (marks[count - 1] - marks[0]) / (count - 1), least, most);
+    end
+  endtask
+
+  // Send 64 RFOs back to back over all slices, then their 64 writebacks with
+  // every word changed, and report how often RFO_DATA and WRITE flits leave.
+  task automatic line_rate();
+    integer handles [0:63];
+    integer marks [0:63];
+    reg [41:0] lines [0:63];
+    integer index;
+    integer other;
+    integer swap;
+    begin
+      phase("64 RFOs back to back over all slices");
+      for (index = 0; index < 64; index = index + 1) begin
+        lines[index] = fresh_line(index % 2 == 0 ? 0 : 3, index % 8, index);
+        rfo(lines[index], handles[index]);
+      end
+      wait_quiet(5000);
+      for (index = 0; index < 64; index = index + 1)
+        marks[index] = done_cycle(handles[index]);
+      for (index = 0; index < 64; index = index + 1)
+        for (other = index + 1; other < 64; other = other + 1)
+          if (marks[other] < marks[index]) begin
+            swap = marks[index];
+            marks[index] = marks[other];
+            marks[other] = swap;
+          end
+      show_intervals("RFO_DATA responses", 64, marks);
+
+      phase("their 64 writebacks back to back, every word changed");
+      write_marks = 0;
+      for (index = 0; index < 64; index = index + 1)
+        writeback(lines[index], 8'hFF, 1'b0, handles[index]);
+      wait_quiet(5000);
+      if (write_marks != 64)
+        fail("line rate: not every writeback left as one WRITE flit");
+      else
+        show_intervals("WRITE flits", 64, write_mark);
+    end
+  endtask
+
   task automatic run_ops();
     integer handle;
     integer index;
@@ -1008,6 +1077,7 @@ module rau_tb;
       wait_done(handle, 500);
       writeback(line, 8'b0100_0000, 1'b0, handle);
       wait_quiet(3000);
+      line_rate();
       traffic(500, 4'hF, 8'hFF);
     end
   endtask
