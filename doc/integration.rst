@@ -31,7 +31,7 @@ The host must:
   ``host_snprsp`` credits no earlier than cycle 2 after reset;
 - send configuration packets for the windows after every reset, since a
   reset disables every window;
-- never use one tag on ``host_req`` and ``host_wb`` at the same time;
+- never give two outstanding requests or writebacks the same tag;
 - write back a line soon after a ``RECALL`` for it. A host that holds all
   64 copies of one slice and keeps them stops every RFO to that slice, and
   through the in-order ``host_req``, every request behind it;

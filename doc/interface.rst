@@ -372,8 +372,8 @@ Host response
      - ``RECALL``
      - the unit asks the host to write the line back soon; ``tag`` is zero
 
-Responses come back in any order. The tag identifies them, so a tag
-must not be in use on ``host_req`` and ``host_wb`` at the same time.
+Responses come back in any order. The tag identifies them, so no two
+outstanding requests or writebacks may share a tag.
 
 Scale-up request
 ----------------
