@@ -696,6 +696,7 @@ Top behaviour
   slice has a free entry and a free slot (and a free line copy, for an
   RFO), nothing is parked in that slice, no earlier message waits for that
   slice's table or in the top for that slice's down-link,
+  no older request waits in the top,
   the down-link to its slice has a request credit, and ``su_req`` has a
   credit.
 
