@@ -643,9 +643,9 @@ Operations
   ``WB_DONE`` yet is answered with ``ERROR`` and dropped, because the copy
   is already being written back.
 - An RFO of a line that has a copy is answered with ``ERROR``.
-- When four or fewer line copies are free, the slice sends ``RECALL``
-  for one held copy that it has not recalled yet, in index order. The host
-  is expected to write that line back.
+- While four or fewer line copies are free, the slice sends ``RECALL``
+  for every held copy that it has not recalled yet, one at a time in index
+  order. The host is expected to write those lines back.
 
 Snoops
 ~~~~~~
