@@ -11,7 +11,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Hold the test inputs low, since they open every clock gate and select the scan path
+# Hold the test inputs low. Both open the eight slice clock gates, and scan_en also opens
+# every gate that synthesis inserts and selects the scan path.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -62,8 +62,10 @@ those points.
 Test
 ----
 
-Hold ``test_mode`` high in every test mode. It opens every clock gate of
-the block. ``scan_en`` selects shift. The block has 40 chains on
+Hold ``test_mode`` high in every test mode. It opens the eight slice clock
+gates only. ``scan_en`` selects shift and opens every clock gate of the
+block, so in capture the gates that synthesis inserts, in the top and in
+the slices, follow their functional enables. The block has 40 chains on
 ``scan_in`` and ``scan_out``: 8 of the top and 4 of each slice. Until scan
 insertion runs, the chains are declared in the RTL and ``scan_out`` is
 driven low.

@@ -101,7 +101,7 @@ Top-level ports
    * - ``test_mode``
      - in
      - 1
-     - held high in every test mode; opens every clock gate
+     - held high in every test mode; opens the eight slice clock gates
    * - ``scan_en``
      - in
      - 1

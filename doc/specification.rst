@@ -95,7 +95,7 @@ The eight slice clock gates sit beside the root buffer. A gate's enable is
 taken only from registers: the slice's delayed reset copy, the wake
 register (set by each down-link load and held for three cycles), and the
 slice's ``idle_req`` as captured by the top. ``scan_en`` and ``test_mode``
-open every gate through the cells' test enable. Inside each level,
+open these eight gates through the cells' test enable. Inside each level,
 registers with an enable are gated by unit-level gates inserted in
 synthesis, so that at least 90% of the flops of each level sit behind a
 gate of that level.
@@ -317,5 +317,8 @@ Test
 
 Every flop is a scan flop except the two synchronizer stages. Each slice
 has four chains and the top has eight, 40 in all, balanced within 10% and
-stitched by placement at each level. Clock gates use the test enable of
-the gate cell, driven by ``scan_en`` or ``test_mode``.
+stitched by placement at each level. The eight slice clock gates take
+``scan_en`` or ``test_mode`` on the test enable of the gate cell. The test
+enable of every gate that synthesis inserts, in the top and in the slices,
+is driven by ``scan_en`` alone, so in capture those gates follow their
+functional enables.
