@@ -16,11 +16,12 @@ block on ``host_*`` and 500 ps on ``su_*``, counted from the mean clock
 arrival at the block's port registers. ``scan_*`` ports have 1.0 ns in
 shift.
 
-``rst_n`` may be asserted at any time without a clock. It is released
-through a two-stage synchronizer inside the block, so you need not
-synchronize it. It is a link reset: the host and the remote side must
-reset their ends of the channels with it, as the interface document
-describes.
+``rst_n`` may be asserted at any time, asynchronously, but it must stay
+low over at least one rising edge of ``clk``, also at power-up
+(*Acton-RAU interface*, Reset). It is released through a two-stage
+synchronizer inside the block, so you need not synchronize it. It is a
+link reset: the host and the remote side must reset their ends of the
+channels with it, as the interface document describes.
 
 Obligations of the partners
 ---------------------------

@@ -143,6 +143,12 @@ directions. Credits start at zero on both sides. A reset also disables
 every window and frees every line copy, so the host drops the lines that
 it holds and sends configuration packets before any atomic or RFO.
 
+``rst_n`` must stay low over at least one rising edge of ``clk``, also at
+power-up. Only the synchronizer clears without a clock, so after a shorter
+pulse the slices run on their old state while the top is in reset, and a
+message from before the reset, or with undefined contents at power-up, can
+leave the unit.
+
 Number the rising edges from the first edge at which ``rst_n`` is sampled
 high as edge 0, and call the cycle that follows edge ``n`` cycle ``n``.
 

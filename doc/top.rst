@@ -419,11 +419,13 @@ Reset
 -----
 
 Edge 0 is the first edge at which ``rst_n`` is sampled high, and cycle
-``n`` follows edge ``n``. While ``rst_n`` is low, the synchronizer holds
-every top register in reset, the slice reset registers are low and the
-slice gates are open. One cycle of low ``rst_n`` is enough, because the
-synchronizer and the reset registers then hold the top in reset through
-edge 1 and the slices through edge 3.
+``n`` follows edge ``n``. While ``rst_n`` is low, the synchronizer's
+output is low. From the first rising edge in that time, every top
+register is held in reset, the slice reset registers are low and the slice
+gates are open. ``rst_n`` must therefore stay low over at least one rising
+edge (*Acton-RAU interface*, Reset). The synchronizer and the reset
+registers then hold the top in reset through edge 1 and the slices through
+edge 3.
 
 .. list-table::
    :header-rows: 1
