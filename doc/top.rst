@@ -67,10 +67,10 @@ Buffers
 
 The host and scale-up channel buffers are those that the interface gives
 for the credits. Each up-link class has one beat buffer per slice in the
-top, which is also the register that captures the link. Three-beat
-messages are assembled in one shared register on each path instead of in
-per-slice buffers. Fields that the interface marks as reserved are not
-stored, and the top sends them as zero.
+top, and class 2 has two. A buffer is also the register that captures the
+link. Three-beat messages are assembled in one shared register on each
+path instead of in per-slice buffers. Fields that the interface marks as
+reserved are not stored, and the top sends them as zero.
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +108,9 @@ stored, and the top sends them as zero.
      - 12
      - 96
    * - up-link class 2, first-issue request
-     - 8
+     - 16
      - 198
-     - 1,584
+     - 3,168
    * - up-link class 3, other request
      - 8
      - 224
@@ -204,13 +204,13 @@ the interface states for the limit, the following can still use them:
 - class 3 leading the flit, or a write beat of the same slice moving
   through the second select.
 
-Each slice has one class 2 credit, and the credit takes five cycles to
-return. A second first-issue request of the same slice therefore leaves
+Each slice has two class 2 credits, and a credit takes five cycles to
+return. A third first-issue request of the same slice therefore leaves
 its slice at the earliest five cycles after the first. The seven-cycle
-path holds when no other first-issue request of the same slice arrived on
-``host_req`` in the four cycles before. A second miss to the same slice in
-the next cycle leaves after eleven cycles, and a third in the cycle after
-that after fifteen.
+path holds when at most one other first-issue request of the same slice
+arrived on ``host_req`` in the four cycles before. Two misses to the same
+slice in consecutive cycles both leave after seven cycles, and a third in
+the next cycle after ten.
 
 Other latencies, from the cycle in which the message is valid, with
 credits available and no other traffic:
@@ -311,11 +311,11 @@ response is sent to the slice that tag bits 12:10 of ``su_rsp_data`` name.
 The top counts each slice's buffers per class, from the pulses on
 ``dn_credit``, and sends a beat only with a credit of its class.
 
-On the up-link the top grants one credit per class and returns it in the
-cycle after the buffer is freed. The slice counts the pulse two cycles
-later, so each class of each slice moves at most one beat every five
-cycles. At the workload's load a slice needs about one host response and
-one scale-up request every eleven cycles.
+On the up-link the top grants one credit per class, two for class 2, and
+returns each in the cycle after its buffer is freed. The slice counts the
+pulse two cycles later, so each class of each slice moves at most one beat
+every five cycles, and class 2 at most two. At the workload's load a slice
+needs about one host response and one scale-up request every eleven cycles.
 
 Response merge
 --------------
@@ -444,7 +444,7 @@ edge 3.
      - the slices' own reset registers and the top's delayed copies rise,
        partner credit pulses of cycle 2 are captured
    * - 4
-     - slice logic leaves reset, the up-link credit pulses, first
+     - slice logic leaves reset, first up-link credit pulses, first
        down-link credit pulses from the slices
    * - 6
      - the slices' first down-link credits are counted in the top
@@ -464,8 +464,10 @@ edge 3.
      - 2, 3
    * - ``su_rsp_credit``
      - 2, 3, 4, 5
-   * - ``up_credit`` of each slice, each of classes 0 to 3
+   * - ``up_credit`` of each slice, classes 0, 1 and 3
      - 4
+   * - ``up_credit`` of each slice, class 2
+     - 4, 5
 
 A pulse on ``host_rsp_credit``, ``host_snprsp_credit`` or ``su_req_credit``
 counts from cycle 2 on. Pulses in earlier cycles are lost, because their
@@ -516,7 +518,7 @@ tree counts one multiplexer. The kit count is the one that the size limit
 applies to. The longest generic path in the packer is 22 gates, and in the
 response merge 18.
 
-The channel buffers and the link registers alone take about 13,700 flops.
+The channel buffers and the link registers alone take about 15,300 flops.
 So the top cannot reach the estimate of 16,000 cells in *Acton-RAU
 specification* with the buffer counts of the interface, but it is below
 the limit of 48,000 synthesized cells.
@@ -930,8 +932,8 @@ follows, and the testbench can rely on them:
   not count.
 - The seven-cycle miss path assumes, beyond the stated conditions, that no
   writeback for the same slice and no older snoop for it is waiting in the
-  top, and that no other first-issue request of the same slice arrived in
-  the four cycles before.
+  top, and that at most one other first-issue request of the same slice
+  arrived in the four cycles before.
 - ``host_rsp`` assembles one line at a time, and ``su_req`` collects one
   write at a time.
 - ``scan_out[7:0]`` is zero and ``scan_in[7:0]`` is unused until scan
