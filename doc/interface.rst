@@ -417,9 +417,12 @@ or one line write across the whole flit.
      - reserved
 
 Half 0 is bits 319:0 and half 1 bits 639:320. A flit with one request
-has it in half 0 and half 1 invalid. A ``WRITE`` uses half 0's fields
-7:0, 33:0 and 79:34, the word ``mask`` in bits 87:80 and the line's
-data in bits 639:128. Only the words whose mask bit is set are written.
+has it in half 0 and half 1 invalid. A 32-bit operation carries its
+operand and compare in bits 31:0 of those fields. A ``READ`` has
+``size``, ``operand`` and ``compare`` zero. A ``WRITE`` uses half 0's
+fields 7:0, 33:0 and 79:34, the word ``mask`` in bits 87:80 and the
+line's data in bits 639:128, and bits 127:88 are reserved. Only the
+words whose mask bit is set are written.
 
 Scale-up response
 -----------------
@@ -436,8 +439,9 @@ Scale-up response
    * - 63:13
      - reserved
    * - 575:64
-     - data: the old value in bits 127:64 for an atomic or ``CAS``; the
-       line for ``READ``; zero for ``WRITE``
+     - data: the old value in bits 127:64 for an atomic or ``CAS``, in
+       bits 95:64 for a 32-bit one; the line for ``READ``; zero for
+       ``WRITE``
 
 The top steers each response to the slice that the tag names.
 
