@@ -660,7 +660,8 @@ Operations
 Snoops
 ~~~~~~
 
-A snoop to a line with no entry is answered at once with ``RSP_I``. A
+A snoop to a line with no entry is answered with ``RSP_I`` without
+waiting for any operation (latency table of *Top level*, Miss path). A
 snoop to a line with an entry waits in the snoop-hold queue (4 deep)
 until that entry frees, and is then answered with ``RSP_I_HELD``. A snoop
 that finds the queue full waits in the slice's snoop buffer.
@@ -723,7 +724,7 @@ Ordering and hazards
    * - snoop to a line with a pending operation
      - held, then ``RSP_I_HELD`` after the entry frees
    * - snoop to a free line
-     - ``RSP_I`` at once
+     - ``RSP_I`` without waiting for any operation
    * - snoop and the request that allocates its line, reaching the slice
        in the same cycle
      - ``RSP_I``; the request allocates after it

@@ -230,6 +230,9 @@ credits available and no other traffic:
      - 3
    * - write on the up-link, last beat to ``su_req_valid``
      - 2
+   * - ``host_snp`` of a line with no entry to ``host_snprsp_valid``
+       (``RSP_I``)
+     - 8
 
 Order of the host channels
 --------------------------
