@@ -16,11 +16,12 @@ block on ``host_*`` and 500 ps on ``su_*``, counted from the mean clock
 arrival at the block's port registers. ``scan_*`` ports have 1.0 ns in
 shift.
 
-``rst_n`` may be asserted at any time without a clock. It is released
-through a two-stage synchronizer inside the block, so you need not
-synchronize it. It is a link reset: the host and the remote side must
-reset their ends of the channels with it, as the interface document
-describes.
+``rst_n`` may be asserted at any time, asynchronously, but it must stay
+low over at least one rising edge of ``clk``, also at power-up
+(*Acton-RAU interface*, Reset). It is released through a two-stage
+synchronizer inside the block, so you need not synchronize it. It is a
+link reset: the host and the remote side must reset their ends of the
+channels with it, as the interface document describes.
 
 Obligations of the partners
 ---------------------------
@@ -31,7 +32,7 @@ The host must:
   ``host_snprsp`` credits no earlier than cycle 2 after reset;
 - send configuration packets for the windows after every reset, since a
   reset disables every window;
-- never use one tag on ``host_req`` and ``host_wb`` at the same time;
+- never give two outstanding requests or writebacks the same tag;
 - write back a line soon after a ``RECALL`` for it. A host that holds all
   64 copies of one slice and keeps them stops every RFO to that slice, and
   through the in-order ``host_req``, every request behind it;
@@ -62,8 +63,10 @@ those points.
 Test
 ----
 
-Hold ``test_mode`` high in every test mode. It opens every clock gate of
-the block. ``scan_en`` selects shift. The block has 40 chains on
+Hold ``test_mode`` high in every test mode. It opens the eight slice clock
+gates only. ``scan_en`` selects shift and opens every clock gate of the
+block, so in capture the gates that synthesis inserts, in the top and in
+the slices, follow their functional enables. The block has 40 chains on
 ``scan_in`` and ``scan_out``: 8 of the top and 4 of each slice. Until scan
 insertion runs, the chains are declared in the RTL and ``scan_out`` is
 driven low.

@@ -101,7 +101,7 @@ Top-level ports
    * - ``test_mode``
      - in
      - 1
-     - held high in every test mode; opens every clock gate
+     - held high in every test mode; opens the eight slice clock gates
    * - ``scan_en``
      - in
      - 1
@@ -142,6 +142,12 @@ clear their channel state and drop every message in flight, in both
 directions. Credits start at zero on both sides. A reset also disables
 every window and frees every line copy, so the host drops the lines that
 it holds and sends configuration packets before any atomic or RFO.
+
+``rst_n`` must stay low over at least one rising edge of ``clk``, also at
+power-up. Only the synchronizer clears without a clock, so after a shorter
+pulse the slices run on their old state while the top is in reset, and a
+message from before the reset, or with undefined contents at power-up, can
+leave the unit.
 
 Number the rising edges from the first edge at which ``rst_n`` is sampled
 high as edge 0, and call the cycle that follows edge ``n`` cycle ``n``.
@@ -372,8 +378,8 @@ Host response
      - ``RECALL``
      - the unit asks the host to write the line back soon; ``tag`` is zero
 
-Responses come back in any order. The tag identifies them, so a tag
-must not be in use on ``host_req`` and ``host_wb`` at the same time.
+Responses come back in any order. The tag identifies them, so no two
+outstanding requests or writebacks may share a tag.
 
 Scale-up request
 ----------------
@@ -411,9 +417,12 @@ or one line write across the whole flit.
      - reserved
 
 Half 0 is bits 319:0 and half 1 bits 639:320. A flit with one request
-has it in half 0 and half 1 invalid. A ``WRITE`` uses half 0's fields
-7:0, 33:0 and 79:34, the word ``mask`` in bits 87:80 and the line's
-data in bits 639:128. Only the words whose mask bit is set are written.
+has it in half 0 and half 1 invalid. A 32-bit operation carries its
+operand and compare in bits 31:0 of those fields. A ``READ`` has
+``size``, ``operand`` and ``compare`` zero. A ``WRITE`` uses half 0's
+fields 7:0, 33:0 and 79:34, the word ``mask`` in bits 87:80 and the
+line's data in bits 639:128, and bits 127:88 are reserved. Only the
+words whose mask bit is set are written.
 
 Scale-up response
 -----------------
@@ -430,8 +439,9 @@ Scale-up response
    * - 63:13
      - reserved
    * - 575:64
-     - data: the old value in bits 127:64 for an atomic or ``CAS``; the
-       line for ``READ``; zero for ``WRITE``
+     - data: the old value in bits 127:64 for an atomic or ``CAS``, in
+       bits 95:64 for a 32-bit one; the line for ``READ``; zero for
+       ``WRITE``
 
 The top steers each response to the slice that the tag names.
 
@@ -643,14 +653,15 @@ Operations
   ``WB_DONE`` yet is answered with ``ERROR`` and dropped, because the copy
   is already being written back.
 - An RFO of a line that has a copy is answered with ``ERROR``.
-- When four or fewer line copies are free, the slice sends ``RECALL``
-  for one held copy that it has not recalled yet, in index order. The host
-  is expected to write that line back.
+- While four or fewer line copies are free, the slice sends ``RECALL``
+  for every held copy that it has not recalled yet, one at a time in index
+  order. The host is expected to write those lines back.
 
 Snoops
 ~~~~~~
 
-A snoop to a line with no entry is answered at once with ``RSP_I``. A
+A snoop to a line with no entry is answered with ``RSP_I`` without
+waiting for any operation (latency table of *Top level*, Miss path). A
 snoop to a line with an entry waits in the snoop-hold queue (4 deep)
 until that entry frees, and is then answered with ``RSP_I_HELD``. A snoop
 that finds the queue full waits in the slice's snoop buffer.
@@ -696,6 +707,7 @@ Top behaviour
   slice has a free entry and a free slot (and a free line copy, for an
   RFO), nothing is parked in that slice, no earlier message waits for that
   slice's table or in the top for that slice's down-link,
+  no older request waits in the top,
   the down-link to its slice has a request credit, and ``su_req`` has a
   credit.
 
@@ -712,7 +724,7 @@ Ordering and hazards
    * - snoop to a line with a pending operation
      - held, then ``RSP_I_HELD`` after the entry frees
    * - snoop to a free line
-     - ``RSP_I`` at once
+     - ``RSP_I`` without waiting for any operation
    * - snoop and the request that allocates its line, reaching the slice
        in the same cycle
      - ``RSP_I``; the request allocates after it
