@@ -175,6 +175,12 @@ operation that the remote side lacks takes at least a probe and a
 compare-swap, two round trips, and its throughput is reported beside the
 target.
 
+Lines move one at a time in each direction. ``host_rsp`` assembles one
+``RFO_DATA`` line at a time, so RFOs that miss back to back over all slices
+are answered one line every 11 cycles. ``su_req`` collects one ``WRITE`` at a
+time, so writebacks of changed lines sent back to back leave one ``WRITE``
+flit every 12 cycles. Both figures come from the bench's ``ops`` run.
+
 Floorplan
 ---------
 

@@ -1010,6 +1010,53 @@ module rau_tb;
     end
   endtask
 
+  // Answer an operation, snoop its line some cycles after the answer reached
+  // the host, and report the longest delay at which the snoop was still held.
+  task automatic snoop_after_answer();
+    integer kind;
+    integer delay;
+    integer handle;
+    integer snoop_handle;
+    integer held_before;
+    integer longest;
+    integer gap;
+    reg [41:0] line;
+    begin
+      phase("snoops that follow the answer of an operation on their line");
+      for (kind = 0; kind < 4; kind = kind + 1) begin
+        longest = -1;
+        for (delay = 0; delay < 12; delay = delay + 1) begin
+          line = random_line(0, delay % 8);
+          if (kind >= 2) begin
+            rfo(line, handle);
+            wait_done(handle, 500);
+            writeback(line, kind == 2 ? 8'h81 : 8'h00, 1'b0, handle);
+          end else if (kind == 1) begin
+            rfo(line, handle);
+          end else begin
+            atomic(OP_ADD, 1'b1, word_addr(line, 0, 0), handle);
+          end
+          wait_done(handle, 500);
+          tick(delay);
+          held_before = u_host.snoops_held;
+          snoop(line, SNOOP_EITHER, 0, snoop_handle);
+          wait_done(snoop_handle, 500);
+          gap = sent_cycle(snoop_handle) - done_cycle(handle);
+          if (u_host.snoops_held != held_before && gap > longest)
+            longest = gap;
+          if (kind == 1) begin
+            writeback(line, 8'h00, 1'b0, handle);
+            wait_done(handle, 500);
+          end
+          wait_quiet(500);
+        end
+        $display("snoop after answer: %0s, held when sent up to %0d cycles after the answer (-1: never, from 2 to 13 cycles)",
+                 kind == 0 ? "ATOMIC" : kind == 1 ? "RFO_DATA" : kind == 2 ? "WB_DONE of changed words" :
+                 "WB_DONE of an unchanged line", longest);
+      end
+    end
+  endtask
+
   task automatic run_ops();
     integer handle;
     integer index;
@@ -1078,6 +1125,7 @@ module rau_tb;
       writeback(line, 8'b0100_0000, 1'b0, handle);
       wait_quiet(3000);
       line_rate();
+      snoop_after_answer();
       traffic(500, 4'hF, 8'hFF);
     end
   endtask
