@@ -6,9 +6,9 @@ module rau_slice_snoop_hold (
     input take,
     input push,
     input [9:0] push_tag,
-    input [5:0] push_entry,
-    input release_entry,
-    input [5:0] release_index,
+    input [5:0] push_slot,
+    input retire,
+    input [5:0] retire_slot,
 
     output full,
     output full_next,
@@ -52,7 +52,7 @@ module rau_slice_snoop_hold (
             reg valid_q;
             reg released_q;
             reg [9:0] tag_q;
-            reg [5:0] entry_q;
+            reg [5:0] slot_q;
 
             wire push_here = push && open_grant[place];
 
@@ -65,12 +65,16 @@ module rau_slice_snoop_hold (
                     valid_q <= 1'b0;
             end
 
+            // Release the place when an advance frees the slot that was the
+            // entry's tail when the snoop was held. Operations that join the
+            // entry later do not hold it. A slot is handed out again only
+            // after the advance that frees it, so the compare is exact.
             always @(posedge clk) begin
                 if (!reset_n)
                     released_q <= 1'b0;
                 else if (push_here)
                     released_q <= 1'b0;
-                else if (release_entry && valid_q && entry_q == release_index)
+                else if (retire && valid_q && slot_q == retire_slot)
                     released_q <= 1'b1;
             end
 
@@ -82,14 +86,14 @@ module rau_slice_snoop_hold (
             always @(posedge clk) begin
                 if (load_here) begin
                     tag_q <= push_tag;
-                    entry_q <= push_entry;
+                    slot_q <= push_slot;
                 end
             end
 
             // Find whether the place has an answer in the next cycle. A place
             // that is pushed now has none then, so the late push stays out.
             wire leaves = answer_taken && answer_grant[place];
-            wire releases = release_entry && entry_q == release_index;
+            wire releases = retire && slot_q == retire_slot;
 
             assign answerable_next[place] = valid_q && !leaves && (released_q || releases);
             assign valid[place] = valid_q;
