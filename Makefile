@@ -43,7 +43,8 @@ early-top: top-synth
 # Show the bench failing on faulty RTL, each a copy of one file made by a script in
 # tests/cases: entry 6's valid bit inverted in the compare of snoops, writebacks and parked
 # requests, the parked-request retry cleared one cycle after an entry frees or after every
-# re-match, a snoop-hold place that drops bit 1 of its entry, the top's request buffer 1
+# re-match, a snoop-hold place that drops bit 1 of the slot that it waits for, held snoops
+# released only when their line's entry frees, the top's request buffer 1
 # reading the age of writeback buffer 1 the wrong way round, a writeback that writes
 # the words the host left alone, a writeback taken in the cycle after a snoop that left
 # an RSP_I pending, and a copy that is recalled while free instead of while held. Each runs test=hazards in Verilator, or the test named
@@ -78,7 +79,8 @@ bench-cases:
 	$(call bench_case,bench_entry_valid_inverted,rau_slice_pending.v,^MISMATCH .* expected RSP_I_HELD. seen 0)
 	$(call bench_case,bench_retry_once,rau_slice_control.v,^MISMATCH .* parked request of line .* did not leave)
 	$(call bench_case,bench_retry_once_per_match,rau_slice_control.v,^MISMATCH .* before the remote answer to the younger of its two parked requests)
-	$(call bench_case,bench_hold_entry_bit,rau_slice_snoop_hold.v,^MISMATCH .* RSP_I_HELD for line .* before the remote answer to its atomic)
+	$(call bench_case,bench_hold_slot_bit,rau_slice_snoop_hold.v,^MISMATCH .* RSP_I_HELD for line .* before the remote answer to its atomic)
+	$(call bench_case,bench_hold_until_entry_frees,rau_slice_control.v,^MISMATCH .* RSP_I_HELD for line .* cycles after the last ADD sent before the snoop was answered)
 	$(call bench_case,bench_older_writeback_slot1,rau_top_host_rx.v,^MISMATCH .* su_req: atomic of line .* ahead of the WRITE of the writeback that waited for slice credit)
 	$(call bench_case,bench_writeback_unchanged_words,rau_slice_control.v,^MISMATCH .* atomic tag .* and writeback tag .* match neither order,overtake)
 	$(call bench_case,bench_writeback_after_snoop,rau_slice_control.v,^MISMATCH .* host_snprsp: snoop tag .* expected RSP_I. seen 1)

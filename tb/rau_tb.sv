@@ -1089,6 +1089,152 @@ module rau_tb;
     end
   endtask
 
+  // Four lines of one slice keep two ADDs outstanding each while the host
+  // snoops them, then two unused lines of the slice and a free line of
+  // another slice. A held snoop waits only for the operations that were
+  // pending on its line when it arrived. ADDs sent after the snoop reach
+  // the slice behind it, so the last ADD sent before the snoop bounds its
+  // answer from above, and the remote answer to the last ADD that left on
+  // su_req before the snoop bounds it from below.
+  localparam integer BUSY_LINES = 4;
+  localparam integer BUSY_OPS = 256;
+  localparam integer HELD_AFTER_LAST = 20;
+  localparam integer FOLLOW_AFTER_HELD = 30;
+
+  reg [41:0] busy_line [0:BUSY_LINES-1];
+  integer    busy_requests [0:BUSY_LINES-1];
+  integer    busy_request_cycle [0:BUSY_LINES*BUSY_OPS-1];
+  integer    busy_index;
+
+  initial
+    for (busy_index = 0; busy_index < BUSY_LINES; busy_index = busy_index + 1) begin
+      busy_line[busy_index] = {42{1'b1}};
+      busy_requests[busy_index] = 0;
+    end
+
+  // record each su_req of the busy lines, one request per atomic
+  always @(posedge clk)
+    if (su_req_valid && su_req_data[4:1] != OP_WRITE)
+      for (busy_index = 0; busy_index < BUSY_LINES; busy_index = busy_index + 1) begin
+        if (su_req_data[0] && su_req_data[79:38] == busy_line[busy_index]
+            && busy_requests[busy_index] < BUSY_OPS) begin
+          busy_request_cycle[busy_index * BUSY_OPS + busy_requests[busy_index]] = cycle - 1;
+          busy_requests[busy_index] = busy_requests[busy_index] + 1;
+        end
+        if (su_req_data[320] && su_req_data[399:358] == busy_line[busy_index]
+            && busy_requests[busy_index] < BUSY_OPS) begin
+          busy_request_cycle[busy_index * BUSY_OPS + busy_requests[busy_index]] = cycle - 1;
+          busy_requests[busy_index] = busy_requests[busy_index] + 1;
+        end
+      end
+
+  task automatic snoops_of_busy_lines(input integer slice, input integer other_slice, input integer cycles);
+    integer    atomics [0:BUSY_LINES*BUSY_OPS-1];
+    integer    posted [0:BUSY_LINES-1];
+    integer    answered [0:BUSY_LINES-1];
+    integer    held [0:BUSY_LINES-1];
+    integer    follow [0:1];
+    integer    other_snoop;
+    integer    line_index;
+    integer    count;
+    integer    index;
+    integer    handle;
+    integer    sent;
+    integer    last_done;
+    integer    last_request;
+    integer    first_held;
+    reg [41:0] line;
+    reg [41:0] unused [0:1];
+    begin
+      u_remote.latency = 30;
+      for (line_index = 0; line_index < BUSY_LINES; line_index = line_index + 1) begin
+        busy_line[line_index] = fresh_line(line_index, slice, line_index);
+        busy_requests[line_index] = 0;
+        posted[line_index] = 0;
+        answered[line_index] = 0;
+      end
+      unused[0] = fresh_line(1, slice, BUSY_LINES);
+      unused[1] = fresh_line(2, slice, BUSY_LINES + 1);
+
+      for (count = 0; count < cycles; count = count + 1) begin
+        // top up each line to two outstanding ADDs
+        for (line_index = 0; line_index < BUSY_LINES; line_index = line_index + 1) begin
+          while (answered[line_index] < posted[line_index]
+                 && u_host.command_done(atomics[line_index * BUSY_OPS + answered[line_index]]))
+            answered[line_index] = answered[line_index] + 1;
+          while (posted[line_index] - answered[line_index] < 2 && posted[line_index] < BUSY_OPS) begin
+            atomic(OP_ADD, 1'b1, word_addr(busy_line[line_index], posted[line_index] % 8, 0), handle);
+            atomics[line_index * BUSY_OPS + posted[line_index]] = handle;
+            posted[line_index] = posted[line_index] + 1;
+          end
+        end
+
+        // snoop the busy lines, the unused lines behind them and another slice
+        if (count == 200) begin
+          for (line_index = 0; line_index < BUSY_LINES; line_index = line_index + 1) begin
+            line = busy_line[line_index];
+            snoop(line, SNOOP_I_HELD, 0, handle);
+            held[line_index] = handle;
+          end
+          for (index = 0; index < 2; index = index + 1) begin
+            line = unused[index];
+            snoop(line, SNOOP_I, 0, handle);
+            follow[index] = handle;
+          end
+          line = fresh_line(3, other_slice, BUSY_LINES + 2);
+          snoop(line, SNOOP_I, 40, other_snoop);
+        end
+        tick(1);
+      end
+      wait_quiet(3000);
+
+      // check each held snoop against the ADDs of its line
+      first_held = -1;
+      for (line_index = 0; line_index < BUSY_LINES; line_index = line_index + 1) begin
+        sent = sent_cycle(held[line_index]);
+        last_done = -1;
+        for (index = 0; index < posted[line_index]; index = index + 1)
+          if (sent_cycle(atomics[line_index * BUSY_OPS + index]) <= sent)
+            last_done = done_cycle(atomics[line_index * BUSY_OPS + index]);
+        last_request = -1;
+        for (index = 0; index < busy_requests[line_index]; index = index + 1)
+          if (busy_request_cycle[line_index * BUSY_OPS + index] < sent)
+            last_request = busy_request_cycle[line_index * BUSY_OPS + index];
+        $display("held snoop of line %h: sent in cycle %0d, answered %0d cycles later, %0d after the last ADD sent before it",
+                 busy_line[line_index], sent, done_cycle(held[line_index]) - sent,
+                 done_cycle(held[line_index]) - last_done);
+        if (first_held < 0 || done_cycle(held[line_index]) < first_held)
+          first_held = done_cycle(held[line_index]);
+        if (done_cycle(held[line_index]) > last_done + HELD_AFTER_LAST) begin
+          $display("MISMATCH %0.3f ns cycle %0d host_snprsp: RSP_I_HELD for line %h (slice %0d) in cycle %0d, %0d cycles after the last ADD sent before the snoop was answered, the limit is %0d",
+                   $realtime, cycle, busy_line[line_index], slice, done_cycle(held[line_index]),
+                   done_cycle(held[line_index]) - last_done, HELD_AFTER_LAST);
+          errors = errors + 1;
+        end
+        if (last_request >= 0 && done_cycle(held[line_index]) < last_request + u_remote.latency) begin
+          $display("MISMATCH %0.3f ns cycle %0d host_snprsp: RSP_I_HELD for line %h (slice %0d) in cycle %0d, before the remote answer to the ADD that left su_req in cycle %0d",
+                   $realtime, cycle, busy_line[line_index], slice, done_cycle(held[line_index]), last_request);
+          errors = errors + 1;
+        end
+      end
+
+      // check the snoops that waited behind the full hold queue
+      for (index = 0; index < 2; index = index + 1)
+        if (done_cycle(follow[index]) > first_held + FOLLOW_AFTER_HELD) begin
+          $display("MISMATCH %0.3f ns cycle %0d host_snprsp: RSP_I for unused line %h (slice %0d) in cycle %0d, %0d cycles after the first held snoop of its slice was answered, the limit is %0d",
+                   $realtime, cycle, unused[index], slice, done_cycle(follow[index]),
+                   done_cycle(follow[index]) - first_held, FOLLOW_AFTER_HELD);
+          errors = errors + 1;
+        end
+      $display("ADDs on the busy lines: %0d %0d %0d %0d, snoop of slice %0d answered %0d cycles after it was sent",
+               posted[0], posted[1], posted[2], posted[3], other_slice,
+               done_cycle(other_snoop) - sent_cycle(other_snoop));
+      for (line_index = 0; line_index < BUSY_LINES; line_index = line_index + 1)
+        busy_line[line_index] = {42{1'b1}};
+      u_remote.latency = 60;
+    end
+  endtask
+
   task automatic run_hazards();
     integer handle;
     integer first;
@@ -1276,6 +1422,9 @@ module rau_tb;
         snoop(random_line(2, (index + 4) % 8), SNOOP_I, 0, snoop_handle);
       end
       wait_quiet(2000);
+
+      phase("snoops of four lines of slice 5 that keep two ADDs each outstanding");
+      snoops_of_busy_lines(5, 2, 800);
 
       phase("full pending table, then a read and an atomic to one line parked behind it");
       for (index = 0; index < 48; index = index + 1)
