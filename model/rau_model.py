@@ -335,7 +335,10 @@ class Slice:
         if snoop.line in self.lines:
             if len(self.held_snoops) >= SNOOP_HOLD_DEPTH:
                 return False
-            self.held_snoops.append(snoop)
+            # Wait for the last operation on the line so far, not for later ones
+            entry = self.entries[self.lines[snoop.line]]
+            last = entry.waiters[-1] if entry.waiters else entry.active
+            self.held_snoops.append((snoop, last))
         else:
             self.outbox[SNOOP_RESPONSE].append(Outgoing(SnoopResponse(snoop.tag, RSP_I), cycle + 1, False))
         queue.popleft()
@@ -469,6 +472,7 @@ class Slice:
 
     def retire(self, number, cycle):
         entry = self.entries[number]
+        self.release_snoops(entry.active, cycle)
 
         # Start the next operation on the line
         while entry.waiters:
@@ -476,15 +480,18 @@ class Slice:
             entry.active = operation
             if self.start(number, operation, False, cycle):
                 return
+            self.release_snoops(operation, cycle)
 
-        # Free the entry and answer its held snoops
+        # Free the entry
         self.entries[number] = None
         heapq.heappush(self.free_numbers, number)
         del self.lines[entry.line]
-        released = [snoop for snoop in self.held_snoops if snoop.line == entry.line]
-        for snoop in released:
-            self.held_snoops.remove(snoop)
-            self.outbox[SNOOP_RESPONSE].append(Outgoing(SnoopResponse(snoop.tag, RSP_I_HELD), cycle + 1, False))
+
+    def release_snoops(self, operation, cycle):
+        released = [held for held in self.held_snoops if held[1] is operation]
+        for held in released:
+            self.held_snoops.remove(held)
+            self.outbox[SNOOP_RESPONSE].append(Outgoing(SnoopResponse(held[0].tag, RSP_I_HELD), cycle + 1, False))
 
     # Line copies
 

@@ -237,6 +237,23 @@ def test_snoops():
     assert snoops[7].cycle >= responses[2].cycle - 4
 
 
+def test_held_snoop_waits_only_for_earlier_operations():
+    unit = make_unit()
+    for tag in (2, 3):
+        unit.host.request(model.HostRequest(model.ADD, tag, 0x2000, 1), cycle=tag)
+    unit.host.snoop(model.Snoop(0x2000 >> 6, tag=9), cycle=30)
+    for tag in range(4, 10):
+        unit.host.request(model.HostRequest(model.ADD, tag, 0x2000, 1), cycle=40 + tag)
+    responses = finish(unit)
+    snoops = {response.tag: response for response in unit.host.snoop_responses}
+
+    # Answer the snoop after the two earlier ADDs and before the later ones
+    assert snoops[9].result == model.RSP_I_HELD
+    assert snoops[9].cycle >= responses[3].cycle - 4
+    assert snoops[9].cycle < responses[4].cycle
+    assert [responses[tag].value for tag in range(2, 10)] == list(range(8))
+
+
 def test_packer_pairs_ready_atomics():
     unit = make_unit()
     unit.top.su_req_credits = 0
