@@ -122,8 +122,9 @@ The checks, besides the common ones:
 
 - Ownership. A line has at most one copy. ``RFO_DATA`` reaches the host
   only for a line that it requested and does not hold. A line that the
-  host holds has no RFO in the unit. A held snoop keeps its line's entry
-  until it is released.
+  host holds has no RFO in the unit. A held snoop waits for an operation
+  on its line that was pending when the snoop arrived, and it is released
+  as soon as no such operation remains.
 - Data. Every atomic returns the value that the remote word had when the
   operation took effect. ``RFO_DATA`` equals the line as its ``READ`` found
   it. A ``WRITE`` masks exactly the words that the host changed and
@@ -238,8 +239,10 @@ The checks, besides the common ones:
 
 - Ownership. A line has at most one entry and at most one active
   operation. Every operation that waits or runs has its line's entry. A
-  held snoop has its line's entry until it is released, and ``RSP_I`` is
-  given only when no operation on the line is waiting or running. A line
+  held snoop waits for an operation on its line that was pending when the
+  snoop arrived, and it is released as soon as no such operation remains.
+  ``RSP_I`` is given only when no operation on the line is waiting or
+  running. A line
   has at most one copy, and ``RFO_DATA`` comes from the copy that its RFO
   reserved.
 - Data. A remote response reaches the operation that sent the request,
@@ -293,6 +296,10 @@ follow.
      - From the cycle in which the table matches it until its entry frees.
        A parked request is not pending, because the host cannot order its
        snoop against a request on another channel.
+   * - which operations a held snoop waits for
+     - Those that its line's entry holds when the table takes the snoop.
+       The snoop is released when the last of them retires, whatever has
+       joined the entry since.
    * - when the oldest parked request is matched again
      - In any cycle in which it gets the table and would not park again,
        that is, its line has an entry or an entry is free.
@@ -404,6 +411,32 @@ response, so that in one of them the table takes it in the cycle in which
 with a second atomic to A in place of the snoop, and both atomics must be
 answered, the second with the value that the first wrote.
 
+Held snoop on a line that stays busy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface first held a snoop until its line's entry freed. An entry
+that keeps getting operations never frees, so the snoop, and every snoop
+of its slice behind the full hold queue, waited for as long as the host
+kept sending to the line. The models checked only that a held snoop kept
+its entry, which that rule meets, and the liveness property is met as soon
+as the host stops sending.
+
+Both models now mark the operations that are pending when a snoop is held
+and record the entry's tail slot. Two invariants ("a held snoop waits for
+a pending operation on its line" and "a held snoop waits only while an
+operation pending at its arrival remains") and an assertion at the
+release check the new rule. A cover requires an operation to join a line
+with a held snoop. With the entry-frees release put back,
+``pipeline_table`` fails the first invariant after 859 states and
+``messages_atomics`` after 14,216. With that invariant also removed, they
+fail the second after 11,468 and 5,893 states. In the pipeline trace an
+atomic to A allocates an entry, a snoop to A is held, a second atomic to A
+joins the entry after the first one's remote response, and the snoop is
+still held after the first atomic retires.
+
+The testbench case is the phase of ``hazards`` in which four lines of one
+slice keep two ADDs outstanding each while they are snooped.
+
 Miss bound conditions
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -439,7 +472,7 @@ Remote response waiting for up-link credit
 This is the credit loop of the design review (DR-6), kept as the run
 ``messages_response_credit``, in which the slice takes a remote response
 only with credit for the message that follows it. The checker finds the
-deadlock after a few thousand states (4,367 and 21,428 in two runs). The
+deadlock after a few thousand states (1,599 to 21,428 in three runs). The
 count changes from run to run, because two threads explore in no fixed
 order.
 
@@ -469,43 +502,43 @@ Results of ``make model`` on two threads:
      - time (s)
      - result
    * - ``messages_atomics``
-     - 2,002,396
-     - 9,456,030
-     - 100
+     - 2,026,716
+     - 9,529,374
+     - 84
      - pass
    * - ``messages_lines``
      - 2,950,236
      - 13,685,410
-     - 136
+     - 115
      - pass
    * - ``messages_line_snoops``
-     - 2,070,345
-     - 7,939,696
-     - 117
+     - 2,100,649
+     - 8,001,056
+     - 81
      - pass
    * - ``messages_response_credit``
-     - 21,428
-     - 56,514
+     - 1,599
+     - 3,510
      - 0
      - deadlock found, as required
    * - ``pipeline_table``
-     - 383,821
-     - 2,341,902
-     - 90
+     - 394,465
+     - 2,384,940
+     - 68
      - pass
    * - ``pipeline_lines``
-     - 175,794
-     - 1,079,774
-     - 44
+     - 177,986
+     - 1,088,242
+     - 31
      - pass
    * - ``pipeline_one_entry``
-     - 55,872
-     - 355,866
-     - 14
+     - 56,816
+     - 359,658
+     - 9
      - pass
 
 Times include the liveness check. After the state space is explored,
 ``rumur`` proves the liveness property in passes whose number changes
 from run to run, so a time can vary by a factor of two or more. The
 longest run used less than half of its 300 s. The whole target took
-13.5 minutes, most of it in compiling the verifiers.
+9.5 minutes, most of it in compiling the verifiers.

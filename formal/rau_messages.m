@@ -95,6 +95,7 @@ type
     mask : Mask;
     next : SlotIndex;
     copy : CopyIndex;
+    ahead_of_snoop : boolean;
   end;
 
   TableEntry : record
@@ -117,6 +118,7 @@ type
     valid : boolean;
     line : Line;
     ready : boolean;
+    last : SlotIndex;
   end;
 
   SlotQueue : record
@@ -313,6 +315,8 @@ begin
     push(order[op.line], s);
     e := entry_of(op.line);
     if e < ENTRIES then
+      cover "an operation joins a line with a held snoop"
+        !SNOOPS | exists h : HoldIndex do hold[h].valid & !hold[h].ready & hold[h].line = op.line endexists;
       op.state := WAITING;
       op.first := false;
       slot[entry[e].tail].next := s;
@@ -334,12 +338,17 @@ procedure retire(e : EntryIndex);
 var s : SlotIndex;
 begin
   s := entry[e].head;
+  -- release the snoops that wait for this operation
+  for h : HoldIndex do
+    if hold[h].valid & !hold[h].ready & hold[h].last = s then
+      assert forall t : SlotIndex do
+          t = s | isundefined(slot[t].state) | isundefined(slot[t].ahead_of_snoop)
+        endforall "held snoop released before an operation that was pending at its arrival";
+      hold[h].ready := true;
+      undefine hold[h].last;
+    endif;
+  endfor;
   if s = entry[e].tail then
-    for h : HoldIndex do
-      if hold[h].valid & hold[h].line = entry[e].line then
-        hold[h].ready := true;
-      endif;
-    endfor;
     entry[e].valid := false;
     undefine entry[e].line;
     undefine entry[e].head;
@@ -373,6 +382,7 @@ begin
     hold[h].valid := false;
     undefine hold[h].line;
     undefine hold[h].ready;
+    undefine hold[h].last;
   endfor;
   for l : Line do
     order[l].count := 0;
@@ -687,6 +697,13 @@ begin
     hold[h].valid := true;
     hold[h].line := m.line;
     hold[h].ready := false;
+    hold[h].last := entry[entry_of(m.line)].tail;
+    -- mark the operations that the snoop waits for
+    for t : SlotIndex do
+      if !isundefined(slot[t].state) & slot[t].state != PARKED & slot[t].line = m.line then
+        slot[t].ahead_of_snoop := true;
+      endif;
+    endfor;
   else
     undefine r;
     r.kind := RSP_I;
@@ -849,6 +866,7 @@ ruleset h : HoldIndex do
     hold[h].valid := false;
     undefine hold[h].line;
     undefine hold[h].ready;
+    undefine hold[h].last;
   end;
 endruleset;
 
@@ -884,9 +902,17 @@ invariant "a line that the host holds has no RFO in the unit"
     forall s : SlotIndex do isundefined(slot[s].state) | slot[s].kind != OP_RFO | slot[s].line != l endforall
   endforall;
 
-invariant "a snoop is held only while its line has an entry"
+invariant "a held snoop waits for a pending operation on its line"
   forall h : HoldIndex do
-    !hold[h].valid | hold[h].ready | entry_of(hold[h].line) < ENTRIES
+    !hold[h].valid | hold[h].ready |
+    (!isundefined(slot[hold[h].last].state) & slot[hold[h].last].state != PARKED &
+     slot[hold[h].last].line = hold[h].line)
+  endforall;
+
+invariant "a held snoop waits only while an operation pending at its arrival remains"
+  forall h : HoldIndex do
+    !hold[h].valid | hold[h].ready |
+    exists s : SlotIndex do !isundefined(slot[s].state) & !isundefined(slot[s].ahead_of_snoop) endexists
   endforall;
 
 liveness "every request is answered"

@@ -39,6 +39,7 @@ type
     copy : CopyIndex;
     next : SlotIndex;
     wait : 0..MISS_LIMIT;
+    ahead_of_snoop : boolean;
   end;
 
   TableEntry : record
@@ -60,6 +61,7 @@ type
     valid : boolean;
     line : Line;
     ready : boolean;
+    last : SlotIndex;
   end;
 
   SlotQueue : record
@@ -305,6 +307,8 @@ begin
     if e < ENTRIES then
       cover "a writeback meets an entry whose last operation is done"
         !HOST_RFO | (op.kind = OP_WRITEBACK & slot[entry[e].head].phase = DONE);
+      cover "an operation joins a line with a held snoop"
+        exists h : HoldIndex do hold[h].valid & !hold[h].ready & hold[h].line = op.line endexists;
       op.state := WAITING;
       op.first := false;
       slot[entry[e].tail].next := s;
@@ -346,13 +350,18 @@ procedure retire(e : EntryIndex);
 var s : SlotIndex;
 begin
   s := entry[e].head;
-  -- release the held snoops and free the entry
+  -- release the snoops that wait for this operation
+  for h : HoldIndex do
+    if hold[h].valid & !hold[h].ready & hold[h].last = s then
+      assert forall t : SlotIndex do
+          t = s | isundefined(slot[t].state) | isundefined(slot[t].ahead_of_snoop)
+        endforall "held snoop released before an operation that was pending at its arrival";
+      hold[h].ready := true;
+      undefine hold[h].last;
+    endif;
+  endfor;
+  -- free the entry or start its next operation
   if s = entry[e].tail then
-    for h : HoldIndex do
-      if hold[h].valid & hold[h].line = entry[e].line then
-        hold[h].ready := true;
-      endif;
-    endfor;
     entry[e].valid := false;
     undefine entry[e].line;
     undefine entry[e].head;
@@ -407,6 +416,13 @@ begin
       hold[h].valid := true;
       hold[h].line := snoop_buffer.line[0];
       hold[h].ready := false;
+      hold[h].last := entry[entry_of(snoop_buffer.line[0])].tail;
+      -- mark the operations that the snoop waits for
+      for t : SlotIndex do
+        if !isundefined(slot[t].state) & slot[t].state != PARKED & slot[t].line = snoop_buffer.line[0] then
+          slot[t].ahead_of_snoop := true;
+        endif;
+      endfor;
     else
       assert !pending(snoop_buffer.line[0]) "RSP_I while an operation on the line is pending";
       snoop_answer.valid := true;
@@ -535,6 +551,7 @@ begin
   h.valid := false;
   undefine h.line;
   undefine h.ready;
+  undefine h.last;
   snoop_credit_wait := SNOOP_CREDIT_DELAY;
 end;
 
@@ -813,6 +830,7 @@ begin
     hold[h].valid := false;
     undefine hold[h].line;
     undefine hold[h].ready;
+    undefine hold[h].last;
   endfor;
   snoop_answer.valid := false;
   undefine snoop_answer.line;
@@ -949,9 +967,17 @@ invariant "every waiting operation has its line's entry"
     isundefined(slot[s].state) | slot[s].state = PARKED | entry_of(slot[s].line) < ENTRIES
   endforall;
 
-invariant "a held snoop waits for an entry"
+invariant "a held snoop waits for a pending operation on its line"
   forall h : HoldIndex do
-    !hold[h].valid | hold[h].ready | entry_of(hold[h].line) < ENTRIES
+    !hold[h].valid | hold[h].ready |
+    (!isundefined(slot[hold[h].last].state) & slot[hold[h].last].state != PARKED &
+     slot[hold[h].last].line = hold[h].line)
+  endforall;
+
+invariant "a held snoop waits only while an operation pending at its arrival remains"
+  forall h : HoldIndex do
+    !hold[h].valid | hold[h].ready |
+    exists s : SlotIndex do !isundefined(slot[s].state) & !isundefined(slot[s].ahead_of_snoop) endexists
   endforall;
 
 invariant "one copy per line"
