@@ -1094,41 +1094,15 @@ module rau_tb;
   // another slice. A held snoop waits only for the operations that were
   // pending on its line when it arrived. ADDs sent after the snoop reach
   // the slice behind it, so the last ADD sent before the snoop bounds its
-  // answer from above, and the remote answer to the last ADD that left on
-  // su_req before the snoop bounds it from below.
+  // answer. The earlier snoop phases check that no held snoop is answered
+  // before the remote answer of its line's operation.
   localparam integer BUSY_LINES = 4;
   localparam integer BUSY_OPS = 256;
   localparam integer HELD_AFTER_LAST = 20;
   localparam integer FOLLOW_AFTER_HELD = 30;
 
-  reg [41:0] busy_line [0:BUSY_LINES-1];
-  integer    busy_requests [0:BUSY_LINES-1];
-  integer    busy_request_cycle [0:BUSY_LINES*BUSY_OPS-1];
-  integer    busy_index;
-
-  initial
-    for (busy_index = 0; busy_index < BUSY_LINES; busy_index = busy_index + 1) begin
-      busy_line[busy_index] = {42{1'b1}};
-      busy_requests[busy_index] = 0;
-    end
-
-  // record each su_req of the busy lines, one request per atomic
-  always @(posedge clk)
-    if (su_req_valid && su_req_data[4:1] != OP_WRITE)
-      for (busy_index = 0; busy_index < BUSY_LINES; busy_index = busy_index + 1) begin
-        if (su_req_data[0] && su_req_data[79:38] == busy_line[busy_index]
-            && busy_requests[busy_index] < BUSY_OPS) begin
-          busy_request_cycle[busy_index * BUSY_OPS + busy_requests[busy_index]] = cycle - 1;
-          busy_requests[busy_index] = busy_requests[busy_index] + 1;
-        end
-        if (su_req_data[320] && su_req_data[399:358] == busy_line[busy_index]
-            && busy_requests[busy_index] < BUSY_OPS) begin
-          busy_request_cycle[busy_index * BUSY_OPS + busy_requests[busy_index]] = cycle - 1;
-          busy_requests[busy_index] = busy_requests[busy_index] + 1;
-        end
-      end
-
   task automatic snoops_of_busy_lines(input integer slice, input integer other_slice, input integer cycles);
+    reg [41:0] busy_line [0:BUSY_LINES-1];
     integer    atomics [0:BUSY_LINES*BUSY_OPS-1];
     integer    posted [0:BUSY_LINES-1];
     integer    answered [0:BUSY_LINES-1];
@@ -1141,7 +1115,6 @@ module rau_tb;
     integer    handle;
     integer    sent;
     integer    last_done;
-    integer    last_request;
     integer    first_held;
     reg [41:0] line;
     reg [41:0] unused [0:1];
@@ -1149,7 +1122,6 @@ module rau_tb;
       u_remote.latency = 30;
       for (line_index = 0; line_index < BUSY_LINES; line_index = line_index + 1) begin
         busy_line[line_index] = fresh_line(line_index, slice, line_index);
-        busy_requests[line_index] = 0;
         posted[line_index] = 0;
         answered[line_index] = 0;
       end
@@ -1196,10 +1168,6 @@ module rau_tb;
         for (index = 0; index < posted[line_index]; index = index + 1)
           if (sent_cycle(atomics[line_index * BUSY_OPS + index]) <= sent)
             last_done = done_cycle(atomics[line_index * BUSY_OPS + index]);
-        last_request = -1;
-        for (index = 0; index < busy_requests[line_index]; index = index + 1)
-          if (busy_request_cycle[line_index * BUSY_OPS + index] < sent)
-            last_request = busy_request_cycle[line_index * BUSY_OPS + index];
         $display("held snoop of line %h: sent in cycle %0d, answered %0d cycles later, %0d after the last ADD sent before it",
                  busy_line[line_index], sent, done_cycle(held[line_index]) - sent,
                  done_cycle(held[line_index]) - last_done);
@@ -1209,11 +1177,6 @@ module rau_tb;
           $display("MISMATCH %0.3f ns cycle %0d host_snprsp: RSP_I_HELD for line %h (slice %0d) in cycle %0d, %0d cycles after the last ADD sent before the snoop was answered, the limit is %0d",
                    $realtime, cycle, busy_line[line_index], slice, done_cycle(held[line_index]),
                    done_cycle(held[line_index]) - last_done, HELD_AFTER_LAST);
-          errors = errors + 1;
-        end
-        if (last_request >= 0 && done_cycle(held[line_index]) < last_request + u_remote.latency) begin
-          $display("MISMATCH %0.3f ns cycle %0d host_snprsp: RSP_I_HELD for line %h (slice %0d) in cycle %0d, before the remote answer to the ADD that left su_req in cycle %0d",
-                   $realtime, cycle, busy_line[line_index], slice, done_cycle(held[line_index]), last_request);
           errors = errors + 1;
         end
       end
@@ -1229,8 +1192,6 @@ module rau_tb;
       $display("ADDs on the busy lines: %0d %0d %0d %0d, snoop of slice %0d answered %0d cycles after it was sent",
                posted[0], posted[1], posted[2], posted[3], other_slice,
                done_cycle(other_snoop) - sent_cycle(other_snoop));
-      for (line_index = 0; line_index < BUSY_LINES; line_index = line_index + 1)
-        busy_line[line_index] = {42{1'b1}};
       u_remote.latency = 60;
     end
   endtask
