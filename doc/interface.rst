@@ -652,8 +652,14 @@ Snoops
 
 A snoop to a line with no entry is answered at once with ``RSP_I``. A
 snoop to a line with an entry waits in the snoop-hold queue (4 deep)
-until that entry frees, and is then answered with ``RSP_I_HELD``. A snoop
-that finds the queue full waits in the slice's snoop buffer.
+until the operations that the entry held when the table took the snoop
+have finished, and is then answered with ``RSP_I_HELD``. An operation
+has finished when the table advances past it, after its response to the
+host has left. Operations that join the entry after the snoop,
+including parked requests that are matched again, do not hold it. The
+answer therefore comes even while the host goes on sending to the line,
+and the entry may still be valid when it does. A snoop that finds the
+queue full waits in the slice's snoop buffer.
 
 Arrival order inside the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,7 +716,9 @@ Ordering and hazards
    * - two requests to one line in consecutive cycles
      - the second hits the entry that the first allocated, and runs after it
    * - snoop to a line with a pending operation
-     - held, then ``RSP_I_HELD`` after the entry frees
+     - held, then ``RSP_I_HELD`` once the operations that were pending
+       when it arrived have finished. Later operations on the line do not
+       hold it.
    * - snoop to a free line
      - ``RSP_I`` at once
    * - snoop and the request that allocates its line, reaching the slice

@@ -118,7 +118,7 @@ Storage
    * - snoop hold queue
      - 4 x 18 bits
      - flops
-     - valid, released, snoop tag, entry
+     - valid, released, snoop tag, the slot it waits for
    * - up-link message registers
      - 208, 60, 576 and 640 bits
      - flops
@@ -290,9 +290,10 @@ cycle. Everything else is prepared from registers:
   not counted. Credits keep beats away from a full buffer, so the place's
   clock gate depends on the beat alone and never on the pop. The
   request's data and line are selected by registers of their own.
-- The hold queue loads a snoop's tag and entry into its open place on
-  every take, hit or not, and only the place's valid bit waits for the
-  compare. A place without a hit stays empty.
+- The hold queue loads a snoop's tag and the tail slot of the matched
+  entry into its open place on every take, hit or not, and only the
+  place's valid bit waits for the compare. A place without a hit stays
+  empty.
 - A request that parks is counted, and becomes the park tail (and the
   head of an empty queue), one cycle later. In that cycle it counts as
   parked for the next event, and a re-match waits for it.
@@ -461,10 +462,18 @@ becomes active, the send path reads its slot and the copy and sends
 ``WRITE`` with that mask, or moves straight to ``REPLY`` if no word
 changed.
 
-An advance that finds head equal to tail retires the entry, releases its
-held snoops and frees its slot. Otherwise it frees the head slot, marks the
-entry ``BUSY`` and reads the link of the head slot. Two cycles later the
-linked slot becomes the head, in ``ISSUE``.
+Every advance frees the head slot and releases the held snoops that wait
+for that slot. If head equals tail, it also retires the entry. Otherwise
+it marks the entry ``BUSY`` and reads the link of the head slot. Two
+cycles later the linked slot becomes the head, in ``ISSUE``.
+
+A held snoop waits for the slot that was its entry's tail when the table
+took it, which is the last operation that was pending on the line. Slots
+appended later do not hold it, so a host that keeps sending to a snooped
+line cannot hold back its answer or the snoops behind it. A slot returns
+to the free list only through the advance that frees it, so the hold
+queue's 6-bit compare with the advance's head slot cannot match a later
+operation.
 
 The re-match of a parked request takes three cycles, in which the table
 takes nothing else. The slot is read in the first cycle and its link in the
@@ -522,7 +531,7 @@ notice, so a ``RECALL`` never overtakes the ``RFO_DATA`` of its own line.
      - reply register (one message, 1 or 3 beats) and notice register
      - 1 and 1
    * - 1
-     - ``RSP_I`` register and the released entries of the hold queue
+     - ``RSP_I`` register and the released places of the hold queue
      - 1 and 4
    * - 2
      - first-issue register

@@ -212,9 +212,15 @@ A snoop must get ``RSP_I_HELD`` while an entry holds its line, whichever
 entry that is and whichever place of the snoop-hold queue it waits in,
 and never before the remote answer of the entry's operation. It must get
 ``RSP_I`` once the entry is free, although the free entry still stores the
-line. When the table is full, requests are parked and the host holds back
-its response credits, each single credit frees exactly one entry. The
-oldest parked request must then take that entry and leave on ``su_req``
+line. While the host keeps sending ADDs to a snooped line, the held snoop
+must still be answered within the time given under Rules where the
+interface leaves a choice. Snoops that wait in the slice behind the full
+hold queue must be answered at most 30 cycles after the queue's first
+answer. The later ADDs are checked like every atomic, and their values
+show that they kept their order. When the table is full, requests are
+parked and the host holds back its response credits, each single credit
+frees exactly one entry. The oldest parked request must then take that
+entry and leave on ``su_req``
 within 150 cycles, and the next parked request must stay where it is.
 When the next parked request is to the same line, it must join the entry
 instead, so a snoop of the line must wait for the remote answer of both.
@@ -255,6 +261,11 @@ takes the following rules at those points.
 - A ``RECALL`` may come before the ``RFO_DATA`` of its line, because
   responses come in any order. The host then writes the line back once it
   has arrived.
+- The interface gives no time for ``RSP_I_HELD`` once the operations
+  that held the snoop have finished. The bench allows 20 cycles after the
+  ``ATOMIC`` of the last operation that the host sent to the line before
+  the snoop. Requests sent after the snoop reach the slice behind it, so
+  the snoop must not wait for them.
 - The interface says that the oldest parked request is matched again
   when an entry frees, but gives no time for it. The bench allows 150
   cycles, far more than the slice's table pipeline takes, in a slice
@@ -409,7 +420,11 @@ the findings are those of the design review.
        through every request and writeback buffer of the top. Snoops go to a free
        line, a pending line, a line with waiters, a line in the cycle of
        its allocating request, a line during its RFO, a held line and a
-       full snoop-hold queue.
+       full snoop-hold queue. With N at 30, four lines of slice 5 then
+       keep two ADDs outstanding each for 800 cycles. In cycle 200 they
+       are snooped, followed by two unused lines of slice 5 and a free
+       line of slice 2, and every held snoop must be answered while the
+       ADDs go on.
        Then a full table with an RFO and an atomic of one line parked
        behind it. With N raised to 400, each of 35 lines in every slice
        gets two operations in consecutive cycles, so that every entry of
@@ -471,8 +486,9 @@ same rounds, and ``+test=overtake`` runs them alone. In the run
 ``func-top-ot`` (below) every run passed, and the writeback went first in
 all eight rounds of ``hazards``.
 
-All twelve runs together take about 5 seconds of simulation with
-Verilator.
+All twelve runs together take 19 to 21 seconds with Verilator on one
+thread, 13 to 14 of them in ``workload`` (two timings of the twelve runs
+on the bench as it stands).
 
 Figures
 -------
@@ -658,10 +674,16 @@ in the row):
        room
      - ``RSP_I_HELD`` for the line of the parked pair before the younger
        request has left
-   * - ``bench_hold_entry_bit.tcl``
-     - place 1 of the snoop-hold queue compares its entry with bit 1 clear
+   * - ``bench_hold_slot_bit.tcl``
+     - place 1 of the snoop-hold queue compares the slot that it waits
+       for with bit 1 clear
      - ``RSP_I_HELD`` before the remote answer to the snooped line's
        atomic
+   * - ``bench_hold_until_entry_frees.tcl``
+     - a held snoop is released only when the entry of its line frees
+     - in the phase with four busy lines of slice 5, every held snoop is
+       answered 583 to 636 cycles after the last ADD sent before it, once
+       the ADDs stop
    * - ``bench_older_writeback_slot1.tcl``
      - the top's request buffer 1 takes a writeback in writeback buffer 1
        as younger when it is older, and the reverse
