@@ -185,7 +185,8 @@ module rau_slice_control #(
 
     // Unit outputs
     wire match_hit;
-    wire [5:0] match_index;
+    wire other_match_hit;
+    wire [5:0] other_tail;
     wire [5:0] match_tail;
     wire free_any;
     wire [5:0] free_index;
@@ -307,7 +308,7 @@ module rau_slice_control #(
     wire error_notice = (take_request && request_error) || (take_writeback && writeback_error);
 
     // Decide the parked request's outcome
-    wire park_stays = !match_hit && !free_any;
+    wire park_stays = !other_match_hit && !free_any;
 
     // Look up the response's entry
     wire response_write_ack = response_opcode == OP_WRITE;
@@ -419,7 +420,8 @@ module rau_slice_control #(
         .other_line     (other_line),
         .match_other    (match_other),
         .match_hit      (match_hit),
-        .match_index    (match_index),
+        .other_match_hit (other_match_hit),
+        .other_tail     (other_tail),
         .match_tail     (match_tail),
         .free_any       (free_any),
         .free_index     (free_index),
@@ -538,9 +540,9 @@ module rau_slice_control #(
         .clk           (clk),
         .reset_n       (reset_n),
         .take          (take_snoop),
-        .push          (take_snoop && match_hit),
+        .push          (take_snoop && other_match_hit),
         .push_tag      (snoop_tag),
-        .push_slot     (match_tail),
+        .push_slot     (other_tail),
         .retire        (take_advance),
         .retire_slot   (next_head),
         .full          (hold_full),
@@ -674,7 +676,7 @@ module rau_slice_control #(
     always @(posedge clk) begin
         if (!reset_n)
             miss_snoop_valid_q <= 1'b0;
-        else if (take_snoop && !match_hit)
+        else if (take_snoop && !other_match_hit)
             miss_snoop_valid_q <= 1'b1;
         else if (snoop_answer_taken)
             miss_snoop_valid_q <= 1'b0;

@@ -9,8 +9,9 @@ module rau_slice_pending #(
     input [41:0] other_line,
     input match_other,
     output match_hit,
-    output [5:0] match_index,
     output reg [5:0] match_tail,
+    output other_match_hit,
+    output reg [5:0] other_tail,
     output free_any,
     output [5:0] free_index,
 
@@ -179,25 +180,30 @@ module rau_slice_pending #(
         end
     endgenerate
 
-    // Encode the hit, at most one entry holds a line
+    // Select the hit's tail, at most one entry holds a line
     integer position;
     integer candidate;
 
     assign match_hit = match_other ? |other_hit : |request_hit;
-
-    rau_slice_encode #(
-        .WIDTH       (ENTRIES),
-        .INDEX_WIDTH (6)
-    ) u_match_index (
-        .one_hot (hit),
-        .index   (match_index)
-    );
 
     always @(*) begin
         match_tail = 6'd0;
         for (position = 0; position < ENTRIES; position = position + 1)
             if (hit[position])
                 match_tail = match_tail | tail_flat[position*6 +: 6];
+    end
+
+    // Give the other line's hit and tail on their own. Snoops and parked
+    // re-matches always match the other line, and taking their outcome from
+    // here keeps the request's compare, which starts late at the link
+    // receiver, off the park count and the snoop-hold queue.
+    assign other_match_hit = |other_hit;
+
+    always @(*) begin
+        other_tail = 6'd0;
+        for (position = 0; position < ENTRIES; position = position + 1)
+            if (other_hit[position])
+                other_tail = other_tail | tail_flat[position*6 +: 6];
     end
 
     // Look up a response by entry number
