@@ -672,6 +672,16 @@ answer therefore comes even while the host goes on sending to the line,
 and the entry may still be valid when it does. A snoop that finds the
 queue full waits in the slice's snoop buffer.
 
+An entry can outlive the answer of its last operation. The table retires
+it at an advance, which waits behind remote responses, snoops and
+writebacks for the slice, while the answer needs 6 cycles from the send
+path to ``host_rsp``. On an idle slice the entry has retired before the
+answer arrives, and a snoop sent 2 to 13 cycles after an ``ATOMIC``,
+``RFO_DATA`` or ``WB_DONE`` is answered ``RSP_I`` (bench run ``ops``). On a
+busy slice the answer can arrive first, and a snoop sent right after it is
+then held and answered ``RSP_I_HELD``. The delay of the advance depends on
+the slice's other traffic, so no fixed bound is given for it.
+
 Arrival order inside the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
