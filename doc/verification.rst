@@ -294,9 +294,11 @@ the findings are those of the design review.
    * - ``workload``
      - 400
      - Native atomics of every opcode and size go to random lines of four
-       windows whenever the host has a credit. Throughput is measured over
-       3000 cycles after 1000 cycles of warm-up. Each native atomic must
-       reach the remote side as exactly one request.
+       windows whenever the host has a credit. Throughput is measured as a
+       sustained rate with four seeds, each from reset and counted over
+       20,000 cycles after 2,500 cycles of warm-up, and the figure is the
+       lowest seed's. Each native atomic must reach the remote side as
+       exactly one request.
      - two requests to one line, full pending table
      - DR-3, DR-5, DR-11
    * - ``emulated``
@@ -501,11 +503,11 @@ Figures
      - meaning
    * - ``ops_per_kcycle``
      - ``workload``
-     - native atomics answered per 1000 cycles in the steady window, with
-       a goal of at least 640
+     - native atomics answered per 1000 cycles, lowest of the four seeds,
+       with a goal of at least 640
    * - ``steady_start_ns``, ``steady_end_ns``
      - ``workload``
-     - the steady window, over which full-load power is taken
+     - the first seed's window, over which full-load power is taken
    * - ``emulated_ops_per_kcycle``
      - ``emulated``
      - emulated atomics answered per 1000 cycles
