@@ -181,6 +181,7 @@ module rau_slice_control #(
     reg retry_due_q;
     reg copy_undo_q;
     reg request_checked_q;
+    reg send_yield_q;
     reg other_snoop_q;
 
     // Unit outputs
@@ -259,16 +260,24 @@ module rau_slice_control #(
     wire reply_start = reply_pick_valid_q && !reply_busy && !reply_in_flight;
     wire issue_start = issue_pick_valid_q && !remote_busy && !remote_in_flight;
     wire send_start = (reply_start || issue_start) && !store_busy_now && !copy_busy_next &&
-                      !response_ready && !writeback_ready;
+                      !response_ready && !writeback_ready && !send_yield_q;
 
     // Let requests and parked re-matches use the slot SRAM after the send path.
     // An RFO waits at the head of the buffer for one cycle in which its line
     // is compared with the line copies, so that it is taken on a registered
     // copy match.
-    wire request_ready = table_free && request_valid && !store_busy_now && !send_start &&
-                         slot_available && issue_ready && !(other_lost && writeback_valid) &&
-                         (!request_rfo || (copy_free_any && !copy_writeback && request_checked_q)) &&
-                         (!(request_rfo || request_reserved) || !notice_busy);
+    wire request_fits = table_free && request_valid && !store_busy_now && slot_available &&
+                        issue_ready && !(other_lost && writeback_valid) &&
+                        (!request_rfo || (copy_free_any && !copy_writeback)) &&
+                        (!(request_rfo || request_reserved) || !notice_busy);
+    wire request_ready = request_fits && !send_start && (!request_rfo || request_checked_q);
+
+    // Hold the send path for one cycle after a request lost its cycle to a
+    // send start, and after an RFO's compare cycle, so that the miss bound
+    // does not pay for sends. The hold is never set two cycles running, so
+    // sends keep every other cycle. It acts on send_start through a register
+    // alone, to keep the slot SRAM enable short.
+    wire send_yield = !send_yield_q && request_fits && (send_start || (request_rfo && !request_checked_q));
 
     // Hold parked re-matches while a writeback merges, because a parked
     // writeback's slot is written only in its second merge cycle.
@@ -567,6 +576,7 @@ module rau_slice_control #(
             acknowledge_q <= 1'b0;
             copy_undo_q <= 1'b0;
             request_checked_q <= 1'b0;
+            send_yield_q <= 1'b0;
             other_snoop_q <= 1'b0;
             writeback_stage1_q <= 1'b0;
             writeback_stage2_q <= 1'b0;
@@ -583,6 +593,7 @@ module rau_slice_control #(
             acknowledge_q <= take_response && lookup_waiting && response_write_ack;
             copy_undo_q <= copy_cancel;
             request_checked_q <= request_valid && !take_request && !copy_writeback;
+            send_yield_q <= send_yield;
             other_snoop_q <= other_snoop_next;
             writeback_stage1_q <= take_writeback && !writeback_error;
             writeback_stage2_q <= writeback_stage1_q;
