@@ -24,6 +24,7 @@ module rau_top_flit_packer (
     // first-issue half keeps opcode, size, tag and bits 207:24, because its
     // valid bit is always set and its reserved bits are zero.
     reg  [7:0]    first_ready;
+    wire [7:0]    first_next;
     reg  [7:0]    other_ready;
     wire [7:0]    first_pop;
     wire [7:0]    other_pop;
@@ -43,6 +44,8 @@ module rau_top_flit_packer (
             reg  [1:0]   first_count;
             reg  [223:0] other;
 
+            assign first_next[k] = to_first | (first_count > {1'b0, first_pop[k]});
+
             always @(posedge clk) begin
                 if (!rst_sync_n) begin
                     first_ready[k] <= 1'b0;
@@ -51,7 +54,7 @@ module rau_top_flit_packer (
                     first_read <= 1'b0;
                     other_ready[k] <= 1'b0;
                 end else begin
-                    first_ready[k] <= to_first | (first_count > {1'b0, first_pop[k]});
+                    first_ready[k] <= first_next[k];
                     first_count <= first_count + {1'b0, to_first} - {1'b0, first_pop[k]};
                     first_write <= first_write ^ to_first;
                     first_read <= first_read ^ first_pop[k];
@@ -133,7 +136,8 @@ module rau_top_flit_packer (
     // A write is collected in the staging register. Its slice is chosen
     // one cycle ahead and stays locked until the write leaves. Beats 0 and
     // 1 are copied through the second select and need no credit. Beat 2
-    // leaves with the staged beats as one flit.
+    // leaves with the staged beats as one flit. A write beat waits while
+    // its slice has a first-issue request, as any class 3 request does.
     reg  [7:0]   locked;
     reg          write_armed;
     reg          write_low;
@@ -151,24 +155,27 @@ module rau_top_flit_packer (
 
     wire [7:0] single = other_ready & ~locked & ~is_write;
     wire [7:0] write_head = other_ready & ~locked & is_write;
-    wire       locked_ready = (other_ready & locked) != 8'd0;
-    wire       collect = write_armed | (write_low & locked_ready);
-    wire       write_ready = write_high & locked_ready;
 
     // Class 3 leads once it has been passed over in three flits while it
-    // had a request ready. It also leads when no first-issue request waits.
+    // had a request ready or a write beat to copy. It also leads when no
+    // first-issue request waits.
     reg  [1:0] other_skips;
     wire       other_turn = other_skips == 2'd3;
 
     // Each slice offers one buffer to the two selects, its first-issue
-    // request when it has one, so a class 3 request also waits behind the
-    // first-issue requests of its own slice. The locked slice offers class
-    // 3 only while it holds a write beat. Every term is local to its slice,
-    // to keep this wide select early.
-    wire [7:0] write_offer = locked & ({8{write_armed}} | (other_ready & {8{write_low | write_high}}));
+    // request when it has one, so a class 3 request, a write beat included,
+    // also waits behind the first-issue requests of its own slice. The
+    // locked slice offers class 3 only while it holds a write beat. Every
+    // term is local to its slice, to keep this wide select early.
+    wire [7:0] write_beat = locked & other_ready & {8{write_armed | write_low | write_high}};
+    wire [7:0] offer_first = first_ready;
+    wire [7:0] write_offer = write_beat & ~offer_first;
     wire [7:0] use_other = write_offer | (single & ~first_ready);
-    wire [7:0] offer_first = first_ready & ~write_offer;
     wire [7:0] offer_single = single & ~first_ready;
+
+    wire       beat_offered = write_offer != 8'd0;
+    wire       collect_want = beat_offered & (write_armed | write_low);
+    wire       write_ready = beat_offered & write_high;
 
     wire first_any = offer_first != 8'd0;
     wire single_any = offer_single != 8'd0;
@@ -176,27 +183,12 @@ module rau_top_flit_packer (
     wire lead_other = other_any & (other_turn | !first_any);
     wire lead_write = lead_other & write_ready;
 
-    // pick both ends of each class round robin
-    reg  [7:0] first_previous;
+    // pick both ends of class 3 round robin
     reg  [7:0] other_previous;
     reg  [7:0] write_previous;
-    wire [7:0] first_lead;
-    wire [7:0] first_tail;
     wire [7:0] single_lead;
     wire [7:0] single_tail;
     wire [7:0] head_pick;
-
-    rau_top_round_robin #(.N(8), .LAST(0)) u_first_lead (
-        .request  (offer_first),
-        .previous (first_previous),
-        .pick     (first_lead)
-    );
-
-    rau_top_round_robin #(.N(8), .LAST(1)) u_first_tail (
-        .request  (offer_first),
-        .previous (first_previous),
-        .pick     (first_tail)
-    );
 
     rau_top_round_robin #(.N(8), .LAST(0)) u_single_lead (
         .request  (offer_single),
@@ -231,10 +223,62 @@ module rau_top_flit_packer (
     wire two_first = two_of(offer_first);
     wire two_single = two_of(offer_single);
 
+    // Rank the first-issue heads by age. older[i][j] (i < j) is set while
+    // the head of slice i is older than that of slice j. A new head ranks
+    // behind every head present, and of two new in one cycle the lower
+    // slice ranks first.
+    wire [7:0]  head_new = first_next & (~first_ready | first_pop);
+    wire [63:0] ahead;
+
+    genvar i;
+    genvar j;
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_age_row
+            for (j = 0; j < 8; j = j + 1) begin : g_age
+                if (i < j) begin : g_pair
+                    reg older;
+
+                    always @(posedge clk) begin
+                        if (!rst_sync_n)
+                            older <= 1'b1;
+                        else if (head_new[j])
+                            older <= 1'b1;
+                        else if (head_new[i])
+                            older <= 1'b0;
+                    end
+
+                    assign ahead[8*i+j] = !older;
+                    assign ahead[8*j+i] = older;
+                end else if (i == j) begin : g_self
+                    assign ahead[8*i+j] = 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // take the oldest first-issue request as lead, the next oldest as tail
+    wire [7:0] first_lead;
+    wire [7:0] first_tail;
+
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_rank
+            wire [7:0] older_offers = ahead[8*i +: 8] & offer_first;
+
+            assign first_lead[i] = offer_first[i] & (older_offers == 8'd0);
+            assign first_tail[i] = offer_first[i] & (older_offers != 8'd0) & !two_of(older_offers);
+        end
+    endgenerate
+
     // A first-issue lead is paired with the other end of class 2, else
     // with a class 3 single. A class 3 lead is paired with class 2 first.
     // No pair is formed while the second select copies a write beat, and
-    // the flit then masks that beat out of half 1.
+    // the flit then masks that beat out of half 1. A beat is therefore
+    // copied only when no first-issue request would take half 1, on class
+    // 3's turn, or while no flit can be sent, so that it costs first-issue
+    // requests no more than a class 3 lead does.
+    wire first_second = (!lead_other & two_first) | (lead_other & !lead_write & first_any);
+    wire collect = collect_want & (other_turn | !first_second | !credit_ok);
+
     wire pair_first_tail = !collect & !lead_other & two_first;
     wire pair_single_lead = !collect & !lead_other & !two_first & single_any;
     wire pair_first_lead = !collect & lead_other & !lead_write & first_any;
@@ -256,13 +300,6 @@ module rau_top_flit_packer (
     // advance pointers and skip count
     always @(posedge clk) begin
         if (!rst_sync_n)
-            first_previous <= 8'h80;
-        else if (send & (first_taken != 8'd0))
-            first_previous <= first_lead;
-    end
-
-    always @(posedge clk) begin
-        if (!rst_sync_n)
             other_previous <= 8'h80;
         else if (send & (single_taken != 8'd0))
             other_previous <= single_lead;
@@ -271,9 +308,9 @@ module rau_top_flit_packer (
     always @(posedge clk) begin
         if (!rst_sync_n)
             other_skips <= 2'd0;
-        else if (send & ((single_taken != 8'd0) | lead_write))
+        else if ((send & ((single_taken != 8'd0) | lead_write)) | (collect & other_turn))
             other_skips <= 2'd0;
-        else if (send & other_any)
+        else if (send & (other_any | collect_want))
             other_skips <= other_skips + 2'd1;
     end
 
@@ -291,7 +328,7 @@ module rau_top_flit_packer (
                 locked <= head_pick;
             else if (write_done)
                 locked <= 8'd0;
-            write_armed <= arm;
+            write_armed <= arm | (write_armed & !collect);
             write_low <= (write_armed & collect) | (write_low & !collect);
             write_high <= (write_low & collect) | (write_high & !write_done);
         end
@@ -340,7 +377,7 @@ module rau_top_flit_packer (
     end
 
     always @(posedge clk) begin
-        if (write_armed)
+        if (write_armed & collect)
             staging[223:0] <= second_half;
     end
 
