@@ -46,9 +46,12 @@ early-top: top-synth
 # re-match, a snoop-hold place that drops bit 1 of its entry, the top's request buffer 1
 # reading the age of writeback buffer 1 the wrong way round, a writeback that writes
 # the words the host left alone, a writeback taken in the cycle after a snoop that left
-# an RSP_I pending, and a copy that is recalled while free instead of while held. Each runs test=hazards in Verilator, or the test named
-# last. The C++ is built without optimization, which takes a third of the time and still
-# runs hazards in seconds.
+# an RSP_I pending, a copy that is recalled while free instead of while held, and the four
+# holds of the miss bound put back: the send path never yielding to a request, the locked
+# slice's first-issue request held behind its own write, a write beat copied in any cycle,
+# and first-issue requests picked round robin. Each runs test=hazards in Verilator, or the
+# test named last. The C++ is built without optimization, which takes a third of the time
+# and still runs hazards in seconds.
 BENCH_CASE_DIR := $(ROOT)/build/bench_cases
 BENCH_CASE_RTL := $(sort $(wildcard rtl/rau_*.v)) rtl/sim/fakeram7_64x256.v rtl/sim/fakeram7_64x28.v \
                   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -83,6 +86,10 @@ bench-cases:
 	$(call bench_case,bench_writeback_unchanged_words,rau_slice_control.v,^MISMATCH .* atomic tag .* and writeback tag .* match neither order,overtake)
 	$(call bench_case,bench_writeback_after_snoop,rau_slice_control.v,^MISMATCH .* host_snprsp: snoop tag .* expected RSP_I. seen 1)
 	$(call bench_case,bench_recall_free_copy,rau_slice_line_buffer.v,^MISMATCH .* no RECALL of held line .* with every copy of its slice in use,dr2)
+	$(call bench_case,bench_send_before_request,rau_slice_control.v,^MISMATCH .* su_req: request to addr .* left 1[1-9] cycles after it was valid on host_req,dr4)
+	$(call bench_case,bench_locked_write_first,rau_top_flit_packer.v,^MISMATCH .* su_req: request to addr .* left 1[1-9] cycles after it was valid on host_req,dr4)
+	$(call bench_case,bench_collect_any_cycle,rau_top_flit_packer.v,^MISMATCH .* su_req: request to addr .* left 1[1-9] cycles after it was valid on host_req,dr4)
+	$(call bench_case,bench_first_round_robin,rau_top_flit_packer.v,^MISMATCH .* su_req: request to addr .* left 1[1-9] cycles after it was valid on host_req,dr4)
 
 # Hold every slice clock still while the unit is idle, and load the pending table only
 # while a request or writeback waits or a parked request is matched again, which the idle

@@ -188,6 +188,36 @@ module rau_tb;
   integer     watch_count;
   integer     watch_index;
 
+  // A miss watched under the bound's conditions counts only when its own
+  // host_req credit came back two cycles after it, so that nothing older
+  // held it in the top, when no other request or snoop of its slice came
+  // within BOUND_GAP cycles before it, when every writeback and remote
+  // response of its slice had left the top (its buffer's credit came back)
+  // LEFT_GAP cycles before it, and when the unit held a su_req credit, as
+  // the remote side counts them, from the cycle in which the miss could
+  // first reach the packer until it left.
+  localparam integer BOUND_GAP = 12;
+  localparam integer LEFT_GAP = 6;
+  reg         watch_bound  [0:WATCHES-1];
+  reg         watch_clear  [0:WATCHES-1];
+  integer     watch_credit [0:WATCHES-1];
+  integer     watch_first  [0:WATCHES-1];
+  integer     last_no_credit;
+  integer     watch_skipped;
+  integer     bound_count;
+  integer     bound_worst;
+  integer     last_transfer [0:7];
+  integer     req_order [0:7];
+  integer     req_order_count;
+  integer     req_grants_left;
+  integer     last_left [0:7];
+  integer     wb_order [0:7];
+  integer     wb_order_count;
+  integer     wb_grants_left;
+  integer     rsp_order [0:7];
+  integer     rsp_order_count;
+  integer     rsp_grants_left;
+
   // count the unit's transfers, to check an idle stretch
   integer host_responses_seen;
   integer flits_seen;
@@ -197,10 +227,27 @@ module rau_tb;
       watch_addr[watch_index] = 48'd0;
       watch_armed[watch_index] = 1'b0;
       watch_start[watch_index] = -1;
+      watch_bound[watch_index] = 1'b0;
+      watch_clear[watch_index] = 1'b0;
+      watch_credit[watch_index] = -1;
     end
     watch_limit = 10;
     watch_worst = 0;
     watch_count = 0;
+    watch_skipped = 0;
+    bound_count = 0;
+    bound_worst = 0;
+    for (watch_index = 0; watch_index < 8; watch_index = watch_index + 1) begin
+      last_transfer[watch_index] = -1000;
+      last_left[watch_index] = -1000;
+    end
+    req_order_count = 0;
+    req_grants_left = REQ_BUFFERS;
+    wb_order_count = 0;
+    wb_grants_left = WB_BUFFERS;
+    rsp_order_count = 0;
+    rsp_grants_left = SU_RSP_BUFFERS;
+    last_no_credit = -1;
     host_responses_seen = 0;
     flits_seen = 0;
   end
@@ -209,9 +256,19 @@ module rau_tb;
     integer slot;
     begin
       for (slot = 0; slot < WATCHES; slot = slot + 1)
-        if (watch_armed[slot] && watch_start[slot] >= 0 && half[0] && half[79:34] == watch_addr[slot][47:2]) begin
+        if (watch_armed[slot] && watch_start[slot] >= 0 && half[0] && half[79:34] == watch_addr[slot][47:2]
+            && watch_bound[slot] && !(watch_clear[slot] && watch_credit[slot] == watch_start[slot] + 2
+                                      && last_no_credit < watch_first[slot] - 1)) begin
+          watch_armed[slot] = 1'b0;
+          watch_skipped = watch_skipped + 1;
+        end else if (watch_armed[slot] && watch_start[slot] >= 0 && half[0] && half[79:34] == watch_addr[slot][47:2]) begin
           watch_armed[slot] = 1'b0;
           watch_count = watch_count + 1;
+          if (watch_bound[slot]) begin
+            bound_count = bound_count + 1;
+            if (cycle - 1 - watch_start[slot] > bound_worst)
+              bound_worst = cycle - 1 - watch_start[slot];
+          end
           if (cycle - 1 - watch_start[slot] > watch_worst)
             watch_worst = cycle - 1 - watch_start[slot];
           if (cycle - 1 - watch_start[slot] > watch_limit) begin
@@ -288,16 +345,93 @@ module rau_tb;
         host_responses_seen = host_responses_seen + 1;
       if (su_req_valid)
         flits_seen = flits_seen + 1;
-      if (host_req_valid)
+      // note the last request or snoop of each slice, and when the
+      // writebacks and remote responses of each slice left the top
+      if (host_snp_valid)
+        last_transfer[slice_of(host_snp_data[41:0])] = cycle - 1;
+      if (host_wb_credit && wb_grants_left > 0)
+        wb_grants_left = wb_grants_left - 1;
+      else if (host_wb_credit && wb_order_count > 0) begin
+        last_left[wb_order[0]] = cycle - 1;
+        for (watch_index = 0; watch_index < 7; watch_index = watch_index + 1)
+          wb_order[watch_index] = wb_order[watch_index + 1];
+        wb_order_count = wb_order_count - 1;
+      end
+      if (host_wb_valid) begin
+        wb_order[wb_order_count] = slice_of(host_wb_data[41:0]);
+        wb_order_count = wb_order_count + 1;
+      end
+      if (su_rsp_credit && rsp_grants_left > 0)
+        rsp_grants_left = rsp_grants_left - 1;
+      else if (su_rsp_credit && rsp_order_count > 0) begin
+        last_left[rsp_order[0]] = cycle - 1;
+        for (watch_index = 0; watch_index < 7; watch_index = watch_index + 1)
+          rsp_order[watch_index] = rsp_order[watch_index + 1];
+        rsp_order_count = rsp_order_count - 1;
+      end
+      if (su_rsp_valid) begin
+        rsp_order[rsp_order_count] = su_rsp_data[12:10];
+        rsp_order_count = rsp_order_count + 1;
+      end
+
+      // match the host_req credits to the requests in order
+      if (host_req_credit && req_grants_left > 0)
+        req_grants_left = req_grants_left - 1;
+      else if (host_req_credit && req_order_count > 0) begin
+        if (req_order[0] >= 0)
+          watch_credit[req_order[0]] = cycle - 1;
+        for (watch_index = 0; watch_index < 7; watch_index = watch_index + 1)
+          req_order[watch_index] = req_order[watch_index + 1];
+        req_order_count = req_order_count - 1;
+      end
+
+      if (host_req_valid) begin
+        req_order[req_order_count] = -1;
         for (watch_index = 0; watch_index < WATCHES; watch_index = watch_index + 1)
           if (watch_armed[watch_index] && watch_start[watch_index] < 0
-              && host_req_data[63:18] == watch_addr[watch_index][47:2])
+              && host_req_data[63:18] == watch_addr[watch_index][47:2]) begin
             watch_start[watch_index] = cycle - 1;
+            watch_first[watch_index] = cycle - 1 + (host_req_data[3:0] == OP_RFO ? 7 : 6);
+            watch_clear[watch_index] = cycle - 1 - last_transfer[slice_of(host_req_data[63:22])] >= BOUND_GAP
+                                       && cycle - 1 - last_left[slice_of(host_req_data[63:22])] >= LEFT_GAP
+                                       && !slice_in_top(slice_of(host_req_data[63:22]));
+            req_order[req_order_count] = watch_index;
+          end
+        req_order_count = req_order_count + 1;
+        if (host_req_data[3:0] <= OP_RFO)
+          last_transfer[slice_of(host_req_data[63:22])] = cycle - 1;
+      end
       if (su_req_valid && su_req_data[4:1] != OP_WRITE) begin
         watch_end(su_req_data[319:0]);
         watch_end(su_req_data[639:320]);
       end
+    end else begin
+      req_order_count = 0;
+      req_grants_left = REQ_BUFFERS;
+      wb_order_count = 0;
+      wb_grants_left = WB_BUFFERS;
+      rsp_order_count = 0;
+      rsp_grants_left = SU_RSP_BUFFERS;
     end
+
+  // tell whether a writeback or remote response of a slice is in the top
+  function automatic bit slice_in_top(input [2:0] slice);
+    integer index;
+    begin
+      slice_in_top = 1'b0;
+      for (index = 0; index < wb_order_count; index = index + 1)
+        if (wb_order[index] == slice)
+          slice_in_top = 1'b1;
+      for (index = 0; index < rsp_order_count; index = index + 1)
+        if (rsp_order[index] == slice)
+          slice_in_top = 1'b1;
+    end
+  endfunction
+
+  // note the last cycle in which the unit held no su_req credit
+  always @(negedge clk)
+    if (since_reset >= 0 && u_remote.unit_credits == 0)
+      last_no_credit = cycle;
 
   function automatic void watch(input [47:0] addr);
     integer slot;
@@ -312,6 +446,19 @@ module rau_tb;
       watch_addr[found] = addr;
       watch_armed[found] = 1'b1;
       watch_start[found] = -1;
+      watch_bound[found] = 1'b0;
+      watch_credit[found] = -1;
+    end
+  endfunction
+
+  // watch a miss that counts only when the bound's conditions held
+  function automatic void watch_under_bound(input [47:0] addr);
+    integer slot;
+    begin
+      watch(addr);
+      for (slot = 0; slot < WATCHES; slot = slot + 1)
+        if (watch_armed[slot] && watch_start[slot] < 0 && watch_addr[slot] == addr)
+          watch_bound[slot] = 1'b1;
     end
   endfunction
 
@@ -697,6 +844,9 @@ module rau_tb;
                  u_host.pairs_atomic_first, u_host.pairs_writeback_first);
       if (watch_count > 0)
         $display("watched misses: %0d, worst %0d cycles from host_req to su_req", watch_count, watch_worst);
+      if (bound_count + watch_skipped > 0)
+        $display("misses under the bound's conditions: %0d, worst %0d cycles, %0d more left out (held in the top or near other transfers of their slice)",
+                 bound_count, bound_worst, watch_skipped);
       if (u_host.turnaround_count > 0 && u_remote.turnaround_count > 0)
         $display("credit returned after the transfer: host_req mean %0.1f max %0d cycles, su_rsp mean %0.1f max %0d cycles",
                  1.0 * u_host.turnaround_sum / u_host.turnaround_count, u_host.turnaround_max,
@@ -2298,12 +2448,259 @@ module rau_tb;
     end
   endtask
 
+  // Tell whether the remote side will answer a request of a slice within
+  // the next few cycles, or whether a transfer of the slice is still near.
+  function automatic bit slice_answered_near(input integer slice, input integer ahead);
+    integer index;
+    integer slot;
+    begin
+      slice_answered_near = cycle - last_transfer[slice] < BOUND_GAP || cycle - last_left[slice] < LEFT_GAP
+                            || slice_in_top(slice);
+      for (index = 0; index < u_remote.response_count; index = index + 1) begin
+        slot = (u_remote.response_head + index) % u_remote.RESPONSES;
+        if (u_remote.response_data[slot][12:10] == slice && u_remote.response_due[slot] <= cycle + ahead)
+          slice_answered_near = 1'b1;
+      end
+    end
+  endfunction
+
+  // An RFO of slice 0 reaches the packer while slice 0 is locked there for
+  // its own WRITE. Two writebacks of slice 0 are merged first, so that the
+  // second one's send starts right after the first WRITE's last beat goes
+  // up, and writebacks of slices 2 and 5 follow. Two RFOs of other slices
+  // go ahead of the watched RFO on host_req and four atomics of other
+  // slices behind it, so that first-issue requests lead the flits while
+  // the WRITE waits and meet the RFO at the packer. The offset moves the
+  // requests against the writes, and the second pattern takes the other
+  // slices in another order and sends six atomics behind the RFO.
+  task automatic read_behind_own_write(input integer offset, input integer pattern);
+    integer    handle;
+    integer    index;
+    integer    others [0:5];
+    reg [41:0] line;
+    reg [41:0] own [0:1];
+    reg [41:0] written [0:1];
+    begin
+      others = pattern == 0 ? '{1, 3, 4, 6, 7, 1} : '{7, 4, 1, 6, 3, 7};
+      own[0] = random_line(0, 0);
+      own[1] = random_line(1, 0);
+      written[0] = random_line(2, 2);
+      written[1] = random_line(3, 5);
+      for (index = 0; index < 2; index = index + 1) begin
+        rfo(own[index], handle);
+        rfo(written[index], handle);
+      end
+      wait_quiet(1000);
+
+      writeback(own[0], 8'hFF, 1'b0, handle);
+      writeback(own[1], 8'hFF, 1'b0, handle);
+      writeback(written[0], 8'hFF, 1'b0, handle);
+      writeback(written[1], 8'hFF, 1'b0, handle);
+      tick(offset);
+      for (index = 0; index < 7 + 2 * pattern; index = index + 1) begin
+        if (index == 2) begin
+          line = random_line(0, 0);
+          watch_under_bound(word_addr(line, 0, 0));
+          rfo(line, handle);
+        end else if (index < 2)
+          rfo(random_line(index, others[(offset + index) % 6]), handle);
+        else
+          random_atomic(index % 4, others[(offset + index) % 6], handle);
+        tick(1);
+      end
+      wait_quiet(2000);
+      flush();
+      wait_quiet(2000);
+    end
+  endtask
+
+  // Hand the unit su_req credits one at a time, only while it has none,
+  // until both partners are quiet, then spend any credit left over, so
+  // that the unit ends without one.
+  task automatic quiet_on_single_credits();
+    integer count;
+    integer handle;
+    begin
+      count = 0;
+      while ((u_host.outstanding() > 0 || !u_remote.idle()) && count < 6000) begin
+        if (u_remote.unit_credits == 0)
+          release_one_credit();
+        else
+          tick(1);
+        count = count + 5;
+      end
+      while (u_remote.unit_credits > 0 && count < 6000) begin
+        atomic(OP_ADD, 1'b1, word_addr(random_line(0, 7), 0, 0), handle);
+        wait_done(handle, 200);
+        count = count + 200;
+      end
+      if (count >= 6000)
+        fail("the unit did not settle on single su_req credits");
+    end
+  endtask
+
+  // First-issue requests of other slices wait at the packer for su_req
+  // credit when a watched RFO arrives, and more follow it. The unit starts
+  // at no credit. Each list holds slice numbers, four bits each, ended by
+  // F. The writebacks go first, by the offset: two of the RFO's own slice
+  // lock it for its WRITE and start a send near the RFO's table cycle, and
+  // those of other slices leave a write beat waiting and another to copy.
+  // The early atomics follow, each sent alone on a credit of its own, so
+  // that they set the round-robin pointer or bring class 3's turn. The
+  // older atomics, the RFO and the younger requests (an RFO for 8 plus the
+  // slice) go one a cycle, and the credits open in the cycle given after
+  // the RFO.
+  task automatic miss_behind_waiting_issues(input integer offset, input integer slice,
+                                            input [31:0] writes, input [31:0] early,
+                                            input [31:0] older, input [31:0] younger,
+                                            input integer open_at);
+    integer    handle;
+    integer    index;
+    reg [41:0] line;
+    reg [41:0] written [0:7];
+    begin
+      for (index = 0; index < 8 && writes[4*index +: 4] != 4'hF; index = index + 1) begin
+        written[index] = random_line(index % 4, writes[4*index +: 4]);
+        rfo(written[index], handle);
+      end
+      quiet_on_single_credits();
+
+      for (index = 0; index < 8 && writes[4*index +: 4] != 4'hF; index = index + 1)
+        writeback(written[index], 8'hFF, 1'b0, handle);
+      tick(offset);
+
+      // send each early atomic alone, on a credit handed out once it waits
+      for (index = 0; index < 8 && early[4*index +: 4] != 4'hF; index = index + 1) begin
+        random_atomic(index % 4, early[4*index +: 4], handle);
+        tick(6);
+        release_one_credit();
+      end
+
+      // send the older atomics and the RFO
+      for (index = 0; index < 8 && older[4*index +: 4] != 4'hF; index = index + 1) begin
+        random_atomic(index % 4, older[4*index +: 4], handle);
+        tick(1);
+      end
+      line = random_line(1, slice);
+      watch_under_bound(word_addr(line, 0, 0));
+      rfo(line, handle);
+      tick(1);
+
+      // send the younger requests and open the credits
+      for (index = 1; index < 13; index = index + 1) begin
+        if (index < 9 && younger[4*index-4 +: 4] != 4'hF) begin
+          if (younger[4*index-1])
+            rfo(random_line(index % 4, younger[4*index-4 +: 3]), handle);
+          else
+            random_atomic(index % 4, younger[4*index-4 +: 3], handle);
+        end
+        u_remote.credit_hold = !(index >= open_at && index < open_at + 8);
+        tick(1);
+      end
+      u_remote.credit_hold = 1'b1;
+      quiet_on_single_credits();
+      flush();
+      quiet_on_single_credits();
+    end
+  endtask
+
+  // post one request of random kind to a random slice from 1 to 7, or a
+  // writeback of a line read earlier
+  integer    other_reads;
+  integer    other_handles [0:15];
+  reg [41:0] other_lines [0:15];
+
+  task automatic other_traffic();
+    integer handle;
+    integer choice;
+    integer index;
+    begin
+      choice = random_below(10);
+      if (choice < 6)
+        random_atomic(random_below(4), 1 + random_below(7), handle);
+      else if (choice < 8 && other_reads < 16) begin
+        other_lines[other_reads] = random_line(random_below(4), 1 + random_below(7));
+        rfo(other_lines[other_reads], other_handles[other_reads]);
+        other_reads = other_reads + 1;
+      end else if (other_reads > 0 && u_host.command_done(other_handles[0])) begin
+        writeback(other_lines[0], 8'h01 | random64(), 1'b0, handle);
+        for (index = 0; index < 15; index = index + 1) begin
+          other_lines[index] = other_lines[index + 1];
+          other_handles[index] = other_handles[index + 1];
+        end
+        other_reads = other_reads - 1;
+      end
+    end
+  endtask
+
+  // Misses of slice 0 among the WRITEs, first-issue requests and
+  // compare-swap loop steps of the other slices. Slice 0 gets nothing but
+  // the watched misses and the writebacks of the lines that they read,
+  // which go 12 to 19 cycles ahead of a miss. A miss waits while a remote
+  // answer to slice 0 is due, and the remote latency (12 to 60 cycles) is
+  // long enough that none comes in the 12 cycles before it.
+  task automatic misses_among_other_slices(input integer rounds);
+    integer    handle;
+    integer    round;
+    integer    index;
+    integer    choice;
+    integer    length;
+    integer    own_at;
+    integer    own_reads;
+    integer    own_handles [0:3];
+    reg [41:0] own_lines [0:3];
+    reg [41:0] line;
+    begin
+      other_reads = 0;
+      own_reads = 0;
+      for (round = 0; round < rounds; round = round + 1) begin
+        u_remote.latency = 12 + random_below(49);
+        length = 20 + random_below(20);
+        own_at = length - 12 - random_below(8);
+
+        // keep the other slices busy and start WRITEs of slice 0
+        index = 0;
+        while (index < length || u_host.writeback_count != 0 || slice_answered_near(0, 3)
+               || u_host.req_credits < REQ_BUFFERS - 1) begin
+          if (index == own_at && own_reads > 0 && u_host.command_done(own_handles[0])) begin
+            for (choice = random_below(2); choice >= 0 && own_reads > 0 && u_host.command_done(own_handles[0]);
+                 choice = choice - 1) begin
+              writeback(own_lines[0], 8'h01 | random64(), 1'b0, handle);
+              own_lines[0] = own_lines[1];
+              own_lines[1] = own_lines[2];
+              own_lines[2] = own_lines[3];
+              own_handles[0] = own_handles[1];
+              own_handles[1] = own_handles[2];
+              own_handles[2] = own_handles[3];
+              own_reads = own_reads - 1;
+            end
+          end else if (backlog() == 0)
+            other_traffic();
+          tick(1);
+          index = index + 1;
+        end
+
+        // miss in slice 0, an RFO while it has lines to spare
+        line = random_line(random_below(4), 0);
+        watch_under_bound(word_addr(line, 0, 0));
+        if (own_reads < 4 && random_below(3) != 0) begin
+          rfo(line, own_handles[own_reads]);
+          own_lines[own_reads] = line;
+          own_reads = own_reads + 1;
+        end else
+          atomic(OP_ADD, 1'b1, word_addr(line, 0, 0), handle);
+      end
+      wait_quiet(3000);
+    end
+  endtask
+
   task automatic run_dr4();
     integer handle;
     integer index;
+    integer offset;
     reg [47:0] addr;
     begin
-      start(20, 30000);
+      start(20, 120000);
       native_windows();
 
       phase("single misses on an idle unit");
@@ -2329,6 +2726,37 @@ module rau_tb;
       phase("misses behind writebacks, then a miss behind its own slice's writeback");
       for (index = 0; index < 8; index = index + 1)
         misses_behind_writebacks(index, 1'b1);
+
+      phase("RFO of slice 0 while slice 0 is locked for its own WRITE, at 12 offsets in two patterns");
+      u_remote.latency = 30;
+      for (index = 13; index < 25; index = index + 1) begin
+        read_behind_own_write(index, 0);
+        read_behind_own_write(index, 1);
+      end
+
+      phase("RFOs behind first-issue requests that wait for su_req credit");
+      u_remote.credit_hold = 1'b1;
+      traffic(40, 4'hF, 8'hFE);
+      quiet_on_single_credits();
+      for (index = 4; index < 6; index = index + 1) begin
+        // locked for its own WRITE
+        for (offset = 14; offset < 24; offset = offset + 2)
+          miss_behind_waiting_issues(offset, 0, 32'hFFFF_FF00, 32'hFFFF_FFFF, 32'hFFFF_F765, 32'hFFFF_4321, index);
+        // passed round robin after a lead of slice 3, and of slice 2
+        miss_behind_waiting_issues(0, 0, 32'hFFFF_FFFF, 32'hFFFF_FFF3, 32'hFFFF_F514, 32'hFFFF_7362, index);
+        miss_behind_waiting_issues(0, 0, 32'hFFFF_FFFF, 32'hFFFF_FFF2, 32'hFFFF_F413, 32'hFFFF_7162, index);
+        // a write beat to copy after class 3's turn
+        miss_behind_waiting_issues(30, 0, 32'hFFFF_FF76, 32'hFFFF_F321, 32'hFFFF_F354, 32'hFFFF_FF21, index);
+        // a send in the table cycle of an RFO that loses ties with younger requests
+        for (offset = 12; offset < 22; offset = offset + 2)
+          miss_behind_waiting_issues(offset, 3, 32'hFFFF_FF33, 32'hFFFF_FFFF, 32'hFFFF_7654, 32'hFFFF_FF29, index);
+      end
+      u_remote.credit_hold = 1'b0;
+      wait_quiet(3000);
+
+      phase("misses of slice 0 among WRITEs, first issues and loop steps of slices 1 to 7");
+      mixed_windows();
+      misses_among_other_slices(150);
     end
   endtask
 
