@@ -269,15 +269,15 @@ module rau_top_flit_packer (
         end
     endgenerate
 
-    // A first-issue lead is paired with the other end of class 2, else
-    // with a class 3 single. A class 3 lead is paired with class 2 first.
-    // No pair is formed while the second select copies a write beat, and
-    // the flit then masks that beat out of half 1. A beat is therefore
-    // copied only when no first-issue request would take half 1, on class
-    // 3's turn, or while no flit can be sent, so that it costs first-issue
-    // requests no more than a class 3 lead does.
-    wire first_second = (!lead_other & two_first) | (lead_other & !lead_write & first_any);
-    wire collect = collect_want & (other_turn | !first_second | !credit_ok);
+    // A first-issue lead is paired with the next oldest first-issue
+    // request, else with a class 3 single. A class 3 lead is paired with
+    // class 2 first. No pair is formed while the second select copies a
+    // write beat, and the flit then masks that beat out of half 1. A beat
+    // is therefore copied only when no first-issue request would take half
+    // 1, on class 3's turn, or while no flit can be sent, so that it costs
+    // first-issue requests no more than a class 3 lead does.
+    wire first_takes_second = (!lead_other & two_first) | (lead_other & !lead_write & first_any);
+    wire collect = collect_want & (other_turn | !first_takes_second | !credit_ok);
 
     wire pair_first_tail = !collect & !lead_other & two_first;
     wire pair_single_lead = !collect & !lead_other & !two_first & single_any;
