@@ -8,21 +8,27 @@ a remote fetch-and-op, compare-swap or line read on the scale-up link. It is
 built in ASAP7 at 1.0 GHz as a top level, `rau_top`, with eight hardened copies
 of one pending-table slice, `rau_slice`, and 32 SRAM macros.
 
-**State: the slice is signed off, the top is not.** Both levels are at
-full size with scan. The slice, rebuilt from the committed files on this
-machine, gives SIGNOFF PASS with 27 checks (run slice-16-clean: routing,
-DRC, LVS, equivalence, gate-level simulation, setup +3.8 ps at SS, hold
-+1.8 ps at FF, clock slew 44.0 ps, IR drop 0.50%, power 16.28 mW), after
-its ECO's clean route took out the six corner spacing violations that
-failed run slice-15-rebuild. The slice RTL is frozen
-(runs/rtl-freeze-slice.rst). The top is routed and streamed to GDS but not signed off (run
-top-26-column). With its column 32.4 um wider than a slice cell, the
-route stage's global route ends with 207 overflow units (1,360 in run
-top-25-links) and the detailed route with 0 violations. The final top
-misses setup at SS by 111.5 ps at the window match's input paths, hold
-at FF by 50.8 ps, has 611 slew violations, and a link channel without
-supply, which the grid fixes from the next floorplan on. `signoff/pending` lists every miss
-with its figure.
+**State: neither level is signed off on the present RTL.** The RTL
+changed at both levels for three faults seen at the ports. The pending
+table has 37 entries (35 before), the smallest number at which the
+workload run sustains 640 native operations per 1000 cycles with every
+seed. A held snoop waits only for the operations that were pending on its
+line when it arrived. A miss no longer loses cycles to the slice's send
+path, to its own slice's write at the flit packer or to younger requests
+of other slices. Both levels must therefore be laid out and signed off
+again. This machine holds no layout of the earlier RTL, and the slice's
+run on the present RTL (run slice-17-repairs) is described there.
+
+The last layouts, on an earlier machine and the earlier RTL, were these.
+The slice gave SIGNOFF PASS with 27 checks (run slice-16-clean: setup
++3.8 ps at SS, hold +1.8 ps at FF, IR drop 0.50%, power 16.28 mW). The
+top was routed to 0 detailed route violations and streamed to GDS (run
+top-26-column), with 207 global-route overflow units left at the route
+stage, setup missed by 111.5 ps at SS at the window match's input paths,
+hold missed by 50.8 ps at FF, 611 slew violations and a link channel
+without supply. A partial sign-off of that top failed its structure,
+grid, LVS, electrical, slack and clocks checks and had no verdict.
+`signoff/pending` lists every miss with its figure.
 
 ![Routed slice](runs/slice-16-clean.png)
 
@@ -30,10 +36,10 @@ with its figure.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| workload throughput, native operations | at least 640 per 1000 cycles | 645 | bench `test=workload`, runs func-top-15 and func-slice, again in mut-top-18 and mut-slice-18 |
-| emulated operations (reported beside it) | none | 308 per 1000 cycles | bench `test=emulated`, runs func-top-15 and func-slice, again in mut-top-18 and mut-slice-18 |
-| miss to `su_req` | at most 10 cycles | 10 at worst, of 68 watched misses | bench `test=dr4`, runs func-top-ot and func-slice; `test=dr4` passes in func-top-15 |
-| `ENTRIES` | 24 to 48, smallest that sustains 640, nearest 24,000 cells | 35 | sizing document |
+| workload throughput, native operations | at least 640 per 1000 cycles at every seed | 656 (seeds 1 to 4 give 656 to 668, each over 20,000 cycles after 2,500 of warm-up) | bench `test=workload`, run func-top-19 |
+| emulated operations (reported beside it) | none | 325 per 1000 cycles | bench `test=emulated`, run func-top-19 |
+| miss to `su_req` | at most 10 cycles | 10 at worst, of 232 watched misses, 150 of them among other slices' traffic | bench `test=dr4`, run func-top-19 |
+| `ENTRIES` | 24 to 48, the smallest at which the RTL sustains 640 | 37 (the transaction model alone gives 35) | sizing document |
 | slice cells at synthesis | planned 48,000 (estimate 24,000) | 48,623 (1.5 times the plan is allowed) | `make slice-synth`, runs/slice-12-route |
 | top cells at synthesis, slices excluded | planned 32,000 (estimate 16,000) | 45,961 (1.5 times the plan is allowed) | `make top-synth`, runs/top-16-cts |
 | flops behind clock gates | at least 90% | slice 91.5% (90 late-enabled flops left out on purpose), top 94.2% | the same syntheses |
@@ -41,9 +47,9 @@ with its figure.
 | slice setup slack at placement, SS, 5% derate | at least -50 ps for the trial | -135 ps register to register | runs/slice-07-place |
 | slice setup slack after the clock tree, SS | 0 | -42.9 ps after the tree, +8.7 ps after global route and leakage recovery, -14.3 ps on the routed slice; after the routed ECO (19 threshold swaps, 13 hold delay cells, a tie fold, a clock sink move) -6.8 ps in the flow's extraction and +4.1 ps in sign-off, with hold at FF +0.84 ps | runs/slice-13-route, runs/slice-13-eco-final |
 | slice clock insertion delay, SS | 180 ps (plan) | 374 ps mean after the tree (343 to 398 ps), 390 ps after global route | runs/slice-13-route |
-| top setup slack, SS | at least -50 ps for the trial | rebuilt slice's views, with a buffer beside each slice output and the slice scan chains gated by `scan_en`: -22.3 ps after the tree (28 endpoints) and -21.2 ps at the route stage's global route (6 endpoints, flit packer); before those changes -698.3 ps after the tree and -407.9 ps at global route at slice 7's scan outputs, -193.9 ps at its up-link capture gates (top-24-hardened) | runs/top-25-links, runs/top-24-hardened |
+| top setup slack, SS | 0 | final top -111.5 ps (92 endpoints) at the window match's input paths, -124.6 ps in the ECO's extraction of the routed top; -63.9 ps after the tree and -66.3 ps at the route stage's global route (earlier RTL and slice views of slice-16-clean) | runs/top-26-column |
 | top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 320.6 to 365.5 ps after the tree on the rebuilt slice's views (200.2 to 231.2 ps at FF), slice-facing registers up to 51.8 ps off at SS and 72.3 ps at FF; 302.0 to 347.0 ps at global route with resistance-aware layers | runs/top-25-links |
-| top hold after the tree, FF | 0 (10 ps margin in repair) | -99.2 ps at 2 endpoints after the tree (a scan input of a slice reset copy register), +1.6 ps with no failing endpoint after the route stage's repair at global route | runs/top-25-links |
+| top hold, FF | 0 (10 ps margin in repair) | final top -50.8 ps (40 endpoints) and 611 slew violations, without the ECO, which was stopped; -78.1 ps after the tree, -4.8 ps at the route stage's global route | runs/top-26-column |
 | scan chains | 4 a slice, 8 in the top, balanced within 10% | slice 2,580 to 2,581 flops a chain, shift simulation passes on the final netlist | `make slice-check`, `make scan-shift-slice SCAN_STAGE=6_final`, runs/slice-13-route |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 100% (30 of 30) and 95% (19 of 20) in control; top 93% (28 of 30) and 100% in control, again on the top RTL with the gated slice scan chains (run function-top-25, ecd9ce4: the same two survivors, in the slice gate enables); the three survivors are caught by `make check-slice-gates`, which sign-off does not count; slice with `--seed 2` 93% (28 of 30) and 90% (18 of 20) | signoff mutants at both levels on the RTL and bench of d6e1288, runs mut-slice-18, mut-top-18 and seed2-slice-18 |
 | RTL lines and branches covered | at least 90% | 100% at both levels (slice 576 lines, 367 branches; top 1,025 and 579) | signoff coverage at both levels on the RTL and bench of 7907023, runs cov-slice-18 and cov-top-18 |
@@ -122,27 +128,41 @@ Each stage is redone when the content of its inputs changes.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The slice's margins are thin (setup +3.8 ps at SS, hold +1.8 ps at FF,
-  run slice-16-clean), and sign-off's notes on closing report hold
-  inside a block 4 to 6 ps worse in flat timing than alone; flat timing
-  has not been run on these views. The slice's clock insertion delay is
-  about 351 ps at SS against the plan's 180 ps, and its final
-  utilization 55.3% against 52 +- 3%. The ECO's frozen route leaves new
-  wires too close to frozen ones at convex corners, so the stage routes
-  the whole slice again from its guides whenever its corner check finds
-  any, which costs as much as the route stage's detailed route
-  (doc/slice.rst, Timing ECO).
-- The top's route stage's global route keeps 1,360 overflow units after
-  its repairs (run top-25-links): 790 at the column's northeast corner,
-  where 80 to 90% of the nets are the host response and writeback
-  chains, 328 over slices 5 to 7 in the link band, where the link wires
-  of slices 6 and 7 run west on M6, the only layer across a slice, and
-  131 at the column's northwest top. A fresh global route of the
-  repaired top kept 1,099. With the host response's assembly and output
-  registers placed in the channel above slices 5 to 7 under their pins,
-  a trial route kept 654 units in the corner against 683, since the
-  top's internal nets hold most of it (run top-25-links, not kept).
-  Detailed routing waits for the overflow.
+- Both levels must be laid out again on the present RTL and signed off.
+  The slice's run on it (run slice-17-repairs) records how far it got.
+  On the trial of the larger table the slice's setup at SS after the tree
+  fell from -42.9 ps (run slice-13-route) to -90.7 ps, on paths from the
+  request's line compare to the park count and the hold queue, which the
+  RTL now keeps off those paths (-39.3 ps after the tree, -31.2 ps at
+  global route on the trial).
+- The slice's margins were thin on the earlier RTL (setup +3.8 ps at SS,
+  hold +1.8 ps at FF, run slice-16-clean), and sign-off's notes on
+  closing report hold inside a block 4 to 6 ps worse in flat timing than
+  alone; flat timing has not been run on routed views of both levels.
+  The slice's clock insertion delay is about 351 ps at SS against the
+  plan's 180 ps, and its final utilization 55.3% against 52 +- 3%. The
+  ECO's frozen route leaves new wires too close to frozen ones at convex
+  corners, so the stage routes the whole slice again from its guides
+  whenever its corner check finds any, which costs as much as the route
+  stage's detailed route (doc/slice.rst, Timing ECO).
+- The top was routed once (run top-26-column, earlier RTL): its route
+  stage's global route ended with 207 overflow units, 157 of them at the
+  column's northwest top where slice 4's link comes down beside slice 3,
+  and its detailed route with 0 violations. Its final database misses
+  setup by 111.5 ps at SS, where the window match computes `slot_hit`
+  from `host_req_data` in its arrival cycle and the writeback's slice
+  hash does the same behind `host_wb_data`. Hold at FF misses by 50.8 ps
+  and 611 pins are over the slew limit, because the ECO on the routed top
+  stalled at 10 frozen-route violations and was stopped. The link
+  channel between slices 3 and 4 had no supply, and the 1,392 link
+  buffers' supply pins were on no net; the grid and the link buffer
+  script fix both from the next floorplan on, not yet built.
+- A partial sign-off of that top (started after landing, no verdict)
+  passed 19 groups and failed structure (reserved port bits not listed
+  under `[[allow]]`), grid, LVS (the slice cell was empty in the top's
+  GDS, which the settings now merge), electrical (slew, 34 scan ports
+  without a buffer), slack and clocks (one port register 62.7 ps off
+  against 50 ps); its DRC and levels checks had not ended.
 - How the top came to its present overflow, in short: rows in the notch
   channels for the port repeaters (run top-18-cts), resistance-aware
   layers for the wires out to the slice clock pins, which had taken M2
@@ -168,20 +188,17 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   `overtake`, whose rounds end `hazards`, passes. It can tell that the
   table has taken an atomic only from the atomic's first request on
   `su_req` (doc/verification.rst).
-- The slice RTL is frozen at commit 388d7a6, the RTL of its route
-  (runs/rtl-freeze-slice.rst). The top's RTL is not frozen. Its last
-  change gates the slice scan chains with `scan_en` (commit ecd9ce4,
-  called for by slice 7's `scan_out[39]` at -407.9 ps in run
-  top-24-hardened); slice 7's up-link captures, which missed by 194 ps,
-  meet setup since the link buffers (run top-25-links).
-- The top has no route, GDS or `signoff run` verdict, so `make signoff`
-  has not been run to its end.
+- The slice RTL was frozen at commit 388d7a6, the RTL of its route
+  (runs/rtl-freeze-slice.rst). The repairs above change it, so it is not
+  frozen now, and neither is the top's RTL.
+- `make signoff` has not been run to its end at either level on one
+  machine.
 - The slice's VSS drops 1.28% at 1.25 times full load against its 1.0%
   share, at the row ends east of the SRAM column. Power and IR drop are
   known only from placement views with ideal clocks (the slice's at
   global route), and the top's from placeholder slice views. Leakage
-  recovery runs in the slice's global route stage, but no detailed route
-  has followed it yet.
+  recovery runs in the slice's global route stage. Sign-off's own IR
+  and power figures of the routed slice are those of run slice-16-clean.
 - Flat timing across the hierarchy misses by 303 ps on the top's host
   request queue to its writeback queue's bank select, and shift setup by
   88.5 ns from the placed top's `scan_en` port, at placement with ideal
