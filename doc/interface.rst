@@ -687,8 +687,11 @@ Top behaviour
   down-link credit stops the requests behind it.
 - The flit packer sends first-issue requests (up class 2) ahead of all
   other scale-up requests, and gives class 3 at least one flit in every
-  four cycles in which it has one ready. Two atomic requests that are ready
-  in the same cycle share a flit. The packer never waits for a partner.
+  four cycles in which it has one ready. First-issue requests of different
+  slices leave oldest first, by the cycle in which each reached the head
+  of its slice's class 2 buffer, and a slice's ``WRITE`` never holds back
+  its own first-issue requests. Two atomic requests that are ready in the
+  same cycle share a flit. The packer never waits for a partner.
 - Responses to the host come from the eight slices and from the top's own
   ``CFG_DONE`` and ``ERROR`` responses, in round-robin order.
 - A request that misses in its slice's table leaves on ``su_req`` within

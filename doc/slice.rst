@@ -318,6 +318,10 @@ The event cycle then starts from these registers:
    * - ``other_snoop_q``, ``park_match_q``
      - whether a snoop may go, or a parked request is matched
      - the event's readiness and the choice of compare
+   * - ``send_yield_q``
+     - whether a ready request lost its cycle to a send start, or an RFO
+       was in its compare cycle, while the register was clear
+     - the send path's start
    * - ``copy_writeback_q``, ``copy_beat_q``, ``copy_first_q``
      - the source of the copy compare's line
      - the line of the RFO's copy match, or the writeback's copy matches
@@ -357,9 +361,15 @@ registered copy match if it is an RFO.
 
 The send path (see below) shares the slot SRAM with the table. It comes
 after remote responses and writebacks and ahead of requests and parked
-re-matches, so a request waits at most the cycles in which a send starts.
-Each class has at most one message in the send path or in its up-link
-register, so the send path starts at most twice in three cycles.
+re-matches, with one exception for the miss bound. When a request that
+was otherwise ready lost its cycle to a send start, or an RFO is in its
+compare cycle, ``send_yield_q`` holds the send path off in the next
+cycle. The hold is never set in two cycles running, so the send path
+keeps at least every other cycle, and it reaches the SRAM enables only as
+a register. A ready request therefore never loses two cycles in a row to
+sends, and an RFO loses none in its table cycle. Each class has at most one
+message in the send path or in its up-link register, so the send path
+starts at most twice in three cycles.
 
 Timelines
 ---------
@@ -389,7 +399,10 @@ on ``dn_*`` in cycle 2.
      - the top's up-link register
 
 An RFO compares its line with the line copies in cycle 3 and is taken in
-cycle 4, so each later step of its miss path is one cycle later.
+cycle 4, so each later step of its miss path is one cycle later. Its
+compare cycle sets the send hold, so no send takes cycle 4 from it. An
+atomic whose cycle 3 is taken by a send start is taken in cycle 4, with
+the send path held off.
 
 A remote response takes two cycles of the table, without looking at
 up-link credit. In the first the entry is looked up by the tag's entry bits,
@@ -561,7 +574,8 @@ Rules chosen where the specification leaves a choice
 - A snoop waits in the snoop buffer while the hold queue is full or the
   previous ``RSP_I`` has not gone, whether it would hit or not.
 - The send path uses the slot SRAM after remote responses and writebacks
-  and before requests and parked re-matches.
+  and before requests and parked re-matches, except in the cycle after a
+  request lost its cycle to a send start and in an RFO's table cycle.
 - A request with opcode 11 to 15 that reaches the slice is answered with
   ``ERROR`` and takes no slot.
 - ``RECALL`` goes for the held copy with the lowest index that has not

@@ -160,7 +160,9 @@ Miss path
 ---------
 
 A request that misses in its slice leaves on ``su_req`` seven cycles after
-it is valid on ``host_req``.
+it is valid on ``host_req``. An RFO takes eight, because it waits one
+cycle at the head of the slice's request buffer while its line is compared
+with the line copies, and every later step of its path is one cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -192,25 +194,121 @@ it is valid on ``host_req``.
      - ``su_req``
      - flit valid
 
-Three cycles are spare against the limit of ten. Under the conditions that
-the interface states for the limit, the following can still use them:
+Against the limit of ten, an atomic has three cycles to spare and an RFO
+two. Four rules keep them for the request:
 
-- a writeback for the same slice, older or younger, which takes the link
-  first (see Slice links), and its beats, or an older snoop;
-- a remote response to the same slice in cycle 1;
-- a snoop that is older, or arrives in the same cycle, on the host lane;
-- more than one other first-issue request at the packer, since a flit
-  takes two;
-- class 3 leading the flit, or a write beat of the same slice moving
-  through the second select.
+- The slice's send path holds off for one cycle after it took a
+  request's table cycle, and in the cycle after an RFO's compare cycle,
+  so an RFO never loses its table cycle to a send and an atomic loses at
+  most one (*Slice*, Timelines).
+- The packer offers a locked slice's first-issue request ahead of the
+  slice's own write.
+- The packer takes first-issue requests oldest first, so a younger
+  request of another slice never passes the request.
+- A write beat is copied through the second select only in a cycle in
+  which no first-issue request would take half 1, in a cycle without
+  ``su_req`` credit, or on class 3's turn.
 
-Each slice has one class 2 credit, and the credit takes five cycles to
-return. A second first-issue request of the same slice therefore leaves
-its slice at the earliest five cycles after the first. The seven-cycle
-path holds when no other first-issue request of the same slice arrived on
-``host_req`` in the four cycles before. A second miss to the same slice in
-the next cycle leaves after eleven cycles, and a third in the cycle after
-that after fifteen.
+Under the conditions that the interface states for the limit, the
+following can still hold the request. Those marked *other* come from the
+traffic of other slices, the rest from work of the request's own slice
+that the conditions leave open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - hold
+     - from
+     - cost
+   * - top, host lane
+     - an older request of another slice still in the ``host_req``
+       buffers
+     - other
+     - one cycle each, and as long as that request waits for its own
+       slice's credit or for an older writeback or snoop of its slice
+   * - top, host lane
+     - a snoop of another slice, older or valid in the same cycle
+     - other
+     - one cycle each, at most two
+   * - slice table
+     - a send that starts in an atomic's table cycle
+     - own
+     - one cycle
+   * - slice table
+     - an advance of one of the slice's entries, which follows each of
+       its replies
+     - own
+     - one cycle each, and a send may start in the cycle after
+   * - slice table
+     - a snoop, writeback or remote response of the slice that arrives
+       after the request, once the request has lost its table cycle
+     - own
+     - one cycle or more each
+   * - slice up-link
+     - a snoop response of the slice
+     - own
+     - one cycle
+   * - slice up-link
+     - two earlier misses of the slice whose class 2 credits are not
+       back
+     - own
+     - up to five cycles
+   * - packer
+     - class 3's turn, at most one flit in four
+     - other
+     - one flit, in which first-issue requests get one half at most
+   * - packer
+     - first-issue requests that reached the head of their slice's class
+       2 buffer before the request
+     - other
+     - one flit for each two
+
+The request can be offered at the packer from cycle 6 (an atomic) or
+cycle 7 (an RFO, or an atomic that lost its table cycle to a send), and it
+must be taken by cycle 9. That leaves four or three flits, of which
+class 3's turn can take two halves when it falls among them. With
+nothing older in the top's host channels and no work of its own slice
+beyond that one send, the worst sum therefore stays within the limit as
+long as the older first-issue requests at the packer are no more than
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - offered from cycle
+     - flits to cycle 9
+     - older requests allowed, class 3's turn among the flits
+     - older requests allowed, no turn
+   * - atomic
+     - 6
+     - 4
+     - 5
+     - 7
+   * - atomic, table cycle lost to a send
+     - 7
+     - 3
+     - 3
+     - 5
+   * - RFO
+     - 7
+     - 3
+     - 3
+     - 5
+
+Traffic of other slices can therefore still break the bound in two ways:
+an older request or snoop of another slice ahead of the request on the
+host lane, and more older first-issue requests at the packer than the
+table allows. Such a backlog forms when ``su_req`` had no credit shortly
+before the request, or when four or more other slices release requests
+that their own tables held back (by remote responses, writebacks, sends
+or a full slot store) within a few cycles of each other. The requests of
+a slice's own earlier misses are first-issue requests too. Each slice
+holds two class 2 credits, and each comes back five cycles after its
+request left the slice when the packer takes the request at once. Two
+misses of a slice in consecutive cycles therefore both make the path, and
+a third within five cycles of the first waits for a credit.
 
 Other latencies, from the cycle in which the message is valid, with
 credits available and no other traffic:
@@ -362,25 +460,35 @@ Flit packer
 -----------
 
 Each slice offers the packer one buffer per cycle: its first-issue request
-when it has one, else its class 3 request. A class 3 request therefore
-also waits behind a first-issue request of its own slice, which leaves in
-the same or the next flits. The packer then fills the flit:
+when it has one, else its class 3 request or write beat. A class 3 request
+or write beat therefore also waits behind a first-issue request of its
+own slice, which leaves in the same or the next flits. The packer then
+fills the flit:
 
-1. First-issue requests lead in half 0, in round-robin order. Class 3
-   leads instead when no first-issue request is offered, or when it has
-   been passed over in three flits that were sent while it had a request
-   offered.
-2. A first-issue lead is paired with the last first-issue request in
-   round-robin order, else with a class 3 request. A class 3 lead is
-   paired with a first-issue request, else with the last class 3 request
-   in round-robin order. The packer never waits for a partner, and a flit
-   with one request has half 1 zero.
+1. First-issue requests lead in half 0, oldest first. A request's age is
+   the cycle in which it reached the head of its slice's class 2 buffer,
+   and of two that reached it in one cycle the lower slice goes first.
+   Class 3 leads instead when no first-issue request is offered, or when
+   it has been passed over in three flits that were sent while it had a
+   request or a write beat offered.
+2. A first-issue lead is paired with the next oldest first-issue request,
+   else with a class 3 request. A class 3 lead is paired with the oldest
+   first-issue request, else with the last class 3 request in round-robin
+   order. The packer never waits for a partner, and a flit with one
+   request has half 1 zero.
 3. A ``WRITE`` takes the whole flit. Its slice is chosen one cycle ahead
    and stays locked until the write leaves. Beats 0 and 1 are copied
-   through the second select into the staging register as they arrive,
-   and need no ``su_req`` credit. In those two cycles the flit carries no
-   pair. Beat 2 is offered as a class 3 request and, when class 3 leads,
-   leaves with the staged beats. Only one write is collected at a time.
+   through the second select into the staging register and need no
+   ``su_req`` credit. In such a cycle the flit carries no pair, so a beat
+   is copied only when no first-issue request would take half 1, when no
+   flit can be sent for want of credit, or on class 3's turn, which the
+   copy then uses. Beat 2 is offered as a class 3 request and, when class
+   3 leads, leaves with the staged beats. Only one write is collected at a
+   time.
+
+The age order is kept in 28 flops, one for each pair of slices, and a
+request that reaches the head of its buffer ranks behind every head
+already there.
 
 Each flit takes one ``su_req`` credit. Requests of two slices can share a
 flit in any combination of classes. Two requests of one slice never share
@@ -513,6 +621,12 @@ AND-OR select counts two generic gates per input where a binary select
 tree counts one multiplexer. The kit count is the one that the size limit
 applies to. The longest generic path in the packer is 22 gates, and in the
 response merge 18.
+
+The packer's age order and its rule for copying write beats came after
+these runs. Synthesized alone and flattened, with the kit's RVT flops and
+LVT logic at TT, the packer grows from 29,304 to 29,706 kit cells and its
+longest generic path from 22 to 25 gates. These are estimates outside the
+top synthesis, which has not been run on this packer.
 
 The channel buffers and the link registers alone take about 13,700 flops.
 So the top cannot reach the estimate of 16,000 cells in *Acton-RAU
@@ -921,15 +1035,18 @@ follows, and the testbench can rely on them:
 - ``size_log2`` below 12 gives a 4 KB window, and above 47 a window over
   the whole address space.
 - Opcodes 11 to 14 on ``host_req`` get ``ERROR`` from the top.
-- A slice offers one request per cycle, its first-issue request first. A
-  ``READ`` pairs like an atomic. The class 3 share counts flits sent while
-  class 3 has a request offered, so cycles without an ``su_req`` credit,
-  and class 3 requests behind a first-issue request of their own slice, do
-  not count.
-- The seven-cycle miss path assumes, beyond the stated conditions, that no
-  writeback for the same slice and no older snoop for it is waiting in the
-  top, and that no other first-issue request of the same slice arrived in
-  the four cycles before.
+- A slice offers one request per cycle, its first-issue request first,
+  also while it is locked for a write. A ``READ`` pairs like an atomic.
+  First-issue requests of different slices leave oldest first, by the
+  cycle in which each reached the head of its slice's buffer. The class 3
+  share counts flits sent while class 3 has a request or a write beat
+  offered, so cycles without an ``su_req`` credit, and class 3 requests
+  behind a first-issue request of their own slice, do not count.
+- The miss bound holds, beyond the stated conditions, when no older
+  request or snoop waits in the top's host channels, when the request's
+  slice has no advance, snoop response or unfinished earlier miss in the
+  request's cycles, and when no more first-issue requests older than it
+  wait at the packer than Miss path allows.
 - ``host_rsp`` assembles one line at a time, and ``su_req`` collects one
   write at a time.
 - ``scan_out[7:0]`` is zero and ``scan_in[7:0]`` is unused until scan

@@ -197,7 +197,19 @@ reset timeline gives (cycles 2 to 5 on ``host_req`` and ``su_rsp``, 2 and
 be back.
 
 Some requests are watched from their cycle on ``host_req`` to their first
-half on ``su_req``, and each must take at most 10 cycles. When a slice is
+half on ``su_req``, and each must take at most 10 cycles. A miss watched
+under the bound's conditions counts only when the ports show that they
+held:
+
+- its own ``host_req`` credit came back two cycles after it, so nothing
+  older held it in the top,
+- no other request or snoop of its slice came in the 12 cycles before it,
+- every writeback and remote response of its slice had left the top (its
+  buffer's credit came back) at least 6 cycles before it,
+- the remote model counted an ``su_req`` credit in the unit from the cycle
+  before the miss could first reach the packer until it left.
+
+The run prints how many it counted and how many it left out. When a slice is
 idle, the first 35 misses sent to it must name each of its entries once,
 since each takes the lowest free entry and none frees before the last
 arrives. A slice whose copies are all free, after a reset or once the
@@ -349,8 +361,20 @@ the findings are those of the design review.
      - Single misses, misses to eight slices in consecutive cycles,
        writebacks to seven slices with a miss to the eighth at 12 offsets,
        and writebacks to slices 0 to 3 with misses to slices 4 to 7 and
-       then a miss to slice 0 at 8 offsets. Every watched miss must leave
-       within 10 cycles.
+       then a miss to slice 0 at 8 offsets. Three phases then watch
+       misses under the bound's conditions. In the first, an RFO of slice
+       0 reaches the packer while slice 0 is locked there for its own
+       ``WRITE``, with first-issue requests of other slices around it and
+       a send of slice 0 starting near its table cycle, at 12 offsets in
+       two patterns. In the second, RFOs meet first-issue requests of
+       other slices that waited for ``su_req`` credit, with the credits
+       opened at two points, in four cases: slice 0 locked for its
+       ``WRITE``, the round-robin pointer set, a write beat to copy after
+       class 3's turn, and a send in the table cycle of an RFO of slice 3
+       that loses ties with younger requests. In the third, 150 misses of
+       slice 0 go among the writes, first-issue requests and loop steps of
+       slices 1 to 7, at remote latencies of 12 to 60 cycles. Every
+       watched miss must leave within 10 cycles.
      - none
      - DR-4, R2-5
    * - ``dr6``
@@ -471,8 +495,9 @@ same rounds, and ``+test=overtake`` runs them alone. In the run
 ``func-top-ot`` (below) every run passed, and the writeback went first in
 all eight rounds of ``hazards``.
 
-All twelve runs together take about 5 seconds of simulation with
-Verilator.
+All twelve runs together take about 24 seconds with Verilator, 12 of them
+in ``workload`` and 5 in ``dr4`` (bench build of the RTL with the mended
+miss path).
 
 Figures
 -------
@@ -529,6 +554,13 @@ ones on the current bench:
    * - ``su_rsp`` credit turnaround in ``workload``
      - d at most 5 (below)
      - 2.0 cycles mean, 2 at most
+
+The bench build of the RTL with the mended miss path, run outside
+sign-off, printed ``ops_per_kcycle`` 656 in ``workload``, and in ``dr4``
+232 watched misses with the worst at 10 cycles, of which 164 counted
+under the bound's conditions (worst 10 cycles) and 36 were left out. On
+the RTL before the mend, the same ``dr4`` failed 17 misses under the
+conditions, the worst at 12 cycles.
 
 Each run also prints the mean and largest delay from a ``host_req`` or
 ``su_rsp`` transfer to the credit that frees its buffer. With four
@@ -684,6 +716,24 @@ in the row):
      - copy 17 of every slice reads ``HELD`` as ``FREE`` for its recall
      - in ``dr2``, no ``RECALL`` for the line in copy 17 in either round
        that fills slice 0
+   * - ``bench_send_before_request.tcl``
+     - the send hold tied low, so a send start always takes a request's
+       table cycle
+     - in ``dr4``, an RFO of slice 3 behind requests that waited for
+       credit leaves after 11 cycles
+   * - ``bench_locked_write_first.tcl``
+     - the locked slice's first-issue request held behind its own write
+       beats
+     - in ``dr4``, RFOs of slice 0 locked for its own ``WRITE`` leave
+       after 11 cycles
+   * - ``bench_collect_any_cycle.tcl``
+     - a write beat copied in any cycle in which it is offered
+     - in ``dr4``, the RFO with a write beat to copy after class 3's turn
+       leaves after 11 cycles
+   * - ``bench_first_round_robin.tcl``
+     - first-issue requests picked round robin instead of oldest first
+     - in ``dr4``, RFOs passed round robin after a lead of slice 3 or 2
+       leave after 11 cycles
 
 The full slot store of ``hazards`` catches three mutants that an earlier
 bench missed: a slot left out of the free list at reset and an entry that
