@@ -159,8 +159,10 @@ matched and allocated in cycle 4, so its path is eight cycles long.
 
 Cycles 2 and 5 are register to register across the slice boundary, with no
 logic on either side of the pins. First-issue requests have their own
-up-link class and win the flit packer, so writebacks, loop steps and
-retries of any slice cannot delay a miss.
+up-link class and lead the flit packer, oldest first, except on class 3's
+turn of one flit in four, so writebacks, loop steps and retries of other
+slices delay a miss by at most that turn. The top document (Miss path)
+lists what else can use the spare cycles.
 
 Throughput
 ----------
