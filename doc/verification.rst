@@ -545,10 +545,8 @@ Figures
      - every run
      - cycles simulated
 
-The bench checks of the runs ``func-top-ot`` and ``bench-slice-ot`` (the
-slice's ``--only lock,design,bench``, ``-j 2``) printed these figures on
-the current RTL, and the bench check of ``mut-top-18`` printed the same
-ones on the current bench:
+The bench checks of the runs ``func-top-19`` and ``func-slice-19``
+printed these figures on the RTL and bench of commit d799680:
 
 .. list-table::
    :header-rows: 1
@@ -558,26 +556,23 @@ ones on the current bench:
      - measured
    * - ``ops_per_kcycle`` (``workload``)
      - at least 640
-     - 645
+     - 656 (seeds 1 to 4: 656 to 668)
    * - ``emulated_ops_per_kcycle`` (``emulated``)
      - none
-     - 308
+     - 325
    * - ``two_ops_per_kcycle`` (``two_slices``)
      - none
-     - 158
+     - 163
    * - worst delay of a watched miss from ``host_req`` to ``su_req``
      - at most 10 cycles
-     - 10 cycles in ``dr4`` (68 misses), 7 in ``hazards`` (2 misses)
+     - 10 cycles in ``dr4`` (232 misses, 164 of them under the bound's
+       conditions, 36 left out), 7 in ``hazards`` (2 misses)
    * - ``su_rsp`` credit turnaround in ``workload``
      - d at most 5 (below)
-     - 2.0 cycles mean, 2 at most
+     - 2.0 cycles mean, 3 at most
 
-The bench build of the RTL with the mended miss path, run outside
-sign-off, printed ``ops_per_kcycle`` 656 in ``workload``, and in ``dr4``
-232 watched misses with the worst at 10 cycles, of which 164 counted
-under the bound's conditions (worst 10 cycles) and 36 were left out. On
-the RTL before the mend, the same ``dr4`` failed 17 misses under the
-conditions, the worst at 12 cycles.
+On the RTL before the miss-path repair, the same ``dr4`` failed 17 misses
+under the conditions, the worst at 12 cycles.
 
 Each run also prints the mean and largest delay from a ``host_req`` or
 ``su_rsp`` transfer to the credit that frees its buffer. With four
@@ -602,56 +597,32 @@ every copy counts. No line or branch is excluded.
      - lines covered
      - branches covered
    * - ``rau_slice``
-     - 30 of 30 (100%)
+     - 29 of 30 (97%)
      - 19 of 20 (95%)
-     - 576 of 576
-     - 367 of 367
+     - 583 of 583
+     - 369 of 369
    * - ``rau_top``
      - 28 of 30 (93%)
      - 20 of 20 (100%)
-     - 1025 of 1025
-     - 579 of 579
+     - 1034 of 1034
+     - 582 of 582
 
-All figures are from ``signoff run`` with the default draw, in the runs
-below (each under ``build/signoff``). The bars are 85% and 70% for mutants
-and 90% for lines and branches.
+All figures are from ``signoff run`` with the default draw,
+``--only lock,design,bench,mutants,coverage`` and ``-j 4``, in the runs
+``func-slice-19`` and ``func-top-19`` (each under ``build/signoff``), on
+the RTL and bench of commit d799680. The bars are 85% and 70% for mutants
+and 90% for lines and branches. Both runs passed all 15 bench items and
+printed 656, 325 and 163 operations per 1000 cycles. ``make
+function-slice`` and ``make function-top`` run the same checks without
+coverage.
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - level
-     - ``--only``
-     - bench
-   * - ``mut-top-18``
-     - ``rau_top``
-     - ``lock,design,bench,mutants``, ``-j 3``
-     - as it stands here
-   * - ``mut-slice-18``
-     - ``rau_slice``
-     - ``lock,design,bench,mutants``, ``-j 3``
-     - as it stands here
-   * - ``cov-slice-18``
-     - ``rau_slice``
-     - ``lock,design,bench,coverage``, ``-j 2``
-     - before the recall check and the phase with a writeback behind two
-       snoops
-   * - ``cov-top-18``
-     - ``rau_top``
-     - ``lock,design,bench,coverage``, ``-j 2``
-     - as for ``cov-slice-18``, on the RTL with the down-link grants formed
-       link by link
-
-The mutant figures come from ``mut-top-18`` and ``mut-slice-18``, run on
-the bench of commit d6e1288, and the lines and branches from
-``cov-slice-18`` and ``cov-top-18``, which were not repeated on the new
-bench. Both mutant runs passed all 15 bench items and printed 645, 308
-and 158 operations per 1000 cycles, as before. They catch the same
-mutants as the earlier runs on this RTL, because the survivors of the
-default draws are outside the bench's reach (below). ``make function-slice`` and
-``make function-top`` run the checks of ``mut-slice-18`` and
-``mut-top-18``. Before the phase with a writeback waiting for slice credit
-was added to ``hazards``, the top's draw on this RTL caught 27 of 30.
+The top's two survivors are the enables of the clock gates of slices 0
+and 1 stuck at 1, which no port shows and ``make check-slice-gates``
+catches. The slice's survivor in its control draw is the pending table's
+load stuck at 1, caught the same way. Its survivor in the full draw,
+``response_write_ack`` stuck at 0 in the logic of ``response_pop``, holds
+a remote ``WRITE`` acknowledge in the slice's buffer for two more cycles;
+no phase of the bench checks that timing yet.
 
 Two phases of ``hazards`` catch two mutants of the slice that earlier
 benches missed:
