@@ -40,9 +40,9 @@ grid, LVS, electrical, slack and clocks checks and had no verdict.
 | emulated operations (reported beside it) | none | 325 per 1000 cycles | bench `test=emulated`, run func-top-19 |
 | miss to `su_req` | at most 10 cycles | 10 at worst, of 232 watched misses, 150 of them among other slices' traffic | bench `test=dr4`, run func-top-19 |
 | `ENTRIES` | 24 to 48, the smallest at which the RTL sustains 640 | 37 (the transaction model alone gives 35) | sizing document |
-| slice cells at synthesis | planned 48,000 (estimate 24,000) | 48,623 (1.5 times the plan is allowed) | `make slice-synth`, runs/slice-12-route |
-| top cells at synthesis, slices excluded | planned 32,000 (estimate 16,000) | 45,961 (1.5 times the plan is allowed) | `make top-synth`, runs/top-16-cts |
-| flops behind clock gates | at least 90% | slice 91.5% (90 late-enabled flops left out on purpose), top 94.2% | the same syntheses |
+| slice cells at synthesis | planned 48,000 (estimate 24,000) | 49,371 at 37 entries (1.5 times the plan is allowed) | `make slice-synth`, runs/slice-17-repairs |
+| top cells at synthesis, slices excluded | planned 32,000 (estimate 16,000) | 46,085 (1.5 times the plan is allowed) | `make top-synth` on commit d799680 (doc/top.rst, Size and timing) |
+| flops behind clock gates | at least 90% | slice 91.5% (90 late-enabled flops left out on purpose), top 94.1% | the same syntheses |
 | slice utilization | 52% | 51.8% on the 92.88 um strip | `make slice-check`, ae4e2a2 |
 | slice setup slack at placement, SS, 5% derate | at least -50 ps for the trial | -135 ps register to register | runs/slice-07-place |
 | slice setup slack after the clock tree, SS | 0 | -42.9 ps after the tree, +8.7 ps after global route and leakage recovery, -14.3 ps on the routed slice; after the routed ECO (19 threshold swaps, 13 hold delay cells, a tie fold, a clock sink move) -6.8 ps in the flow's extraction and +4.1 ps in sign-off, with hold at FF +0.84 ps | runs/slice-13-route, runs/slice-13-eco-final |
@@ -51,8 +51,8 @@ grid, LVS, electrical, slack and clocks checks and had no verdict.
 | top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 320.6 to 365.5 ps after the tree on the rebuilt slice's views (200.2 to 231.2 ps at FF), slice-facing registers up to 51.8 ps off at SS and 72.3 ps at FF; 302.0 to 347.0 ps at global route with resistance-aware layers | runs/top-25-links |
 | top hold, FF | 0 (10 ps margin in repair) | final top -50.8 ps (40 endpoints) and 611 slew violations, without the ECO, which was stopped; -78.1 ps after the tree, -4.8 ps at the route stage's global route | runs/top-26-column |
 | scan chains | 4 a slice, 8 in the top, balanced within 10% | slice 2,580 to 2,581 flops a chain, shift simulation passes on the final netlist | `make slice-check`, `make scan-shift-slice SCAN_STAGE=6_final`, runs/slice-13-route |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 100% (30 of 30) and 95% (19 of 20) in control; top 93% (28 of 30) and 100% in control, again on the top RTL with the gated slice scan chains (run function-top-25, ecd9ce4: the same two survivors, in the slice gate enables); the three survivors are caught by `make check-slice-gates`, which sign-off does not count; slice with `--seed 2` 93% (28 of 30) and 90% (18 of 20) | signoff mutants at both levels on the RTL and bench of d6e1288, runs mut-slice-18, mut-top-18 and seed2-slice-18 |
-| RTL lines and branches covered | at least 90% | 100% at both levels (slice 576 lines, 367 branches; top 1,025 and 579) | signoff coverage at both levels on the RTL and bench of 7907023, runs cov-slice-18 and cov-top-18 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 97% (29 of 30) and 95% (19 of 20) in control; top 93% (28 of 30) and 100% in control. The top's two survivors and the slice's control survivor are caught by `make check-slice-gates`, which sign-off does not count; the slice's other survivor, a remote WRITE acknowledge popped two cycles late, has no test yet | signoff mutants at both levels on commit d799680, runs func-slice-19 and func-top-19 |
+| RTL lines and branches covered | at least 90% | 100% at both levels (slice 583 lines, 369 branches; top 1,034 and 582) | signoff coverage, runs func-slice-19 and func-top-19 |
 | SLVT share | at most 35% | slice 1.1% after global route (652 of 61,013 cells), 0% placed at both levels | runs/slice-13-route; `make check-threshold`, placed databases of 2f3269a |
 | idle and two-slice power | at most 15% and 40% of full load | 12.2% and 34.6% on the globally routed slice, 9.3% and 32.3% after leakage recovery (estimates, placement views with ideal clocks) | `make check-power-ratio`, runs/slice-10-leakage |
 | static IR drop at 1.25 times full load | 3% per rail, shared 1% slice and 2% top | slice 1.28% (VSS) on the globally routed slice, over its share, top 1.04% (estimates, with no drop read at no load); signoff's own drop on the routed slice at full load was 3.51% (VSS) against 0.8% at the wait list's SRAM in run slice-12-route and is 0.50% (VSS) and 0.48% (VDD) in run slice-13-route | `make check-ir-margin`, doc/own_checks.rst, runs/checks-01-ir-offset, runs/slice-12-route, runs/slice-13-route |
@@ -61,15 +61,8 @@ grid, LVS, electrical, slack and clocks checks and had no verdict.
 
 Figures from runs on placeholder slice views, on placement parasitics or
 on the SRAM macros' typical-only model are estimates. The runs
-mut-top-18, mut-slice-18 and seed2-slice-18 are `signoff run` on this RTL
-and bench with `--only lock,design,bench,mutants` (mut-top-18 before the
-top's slice scan chains were gated by `scan_en`, and function-top-25 the
-same on the top RTL of ecd9ce4), and cov-slice-18 and
-cov-top-18 the same with `--only lock,design,bench,coverage` on the bench
-before its recall check and its writeback behind two snoops
-(doc/verification.rst). The workload figures 645 and 308 come from
-func-top-15, an earlier run of the same kind on this RTL, and were printed
-again by the three mutant runs.
+func-slice-19 and func-top-19 are `signoff run` on the present RTL and
+bench with `--only lock,design,bench,mutants,coverage` (doc/verification.rst).
 
 ## Layout of the repository
 
