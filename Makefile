@@ -92,6 +92,7 @@ bench-cases:
 	$(call bench_case,bench_locked_write_first,rau_top_flit_packer.v,^MISMATCH .* su_req: request to addr .* left 1[1-9] cycles after it was valid on host_req,dr4)
 	$(call bench_case,bench_collect_any_cycle,rau_top_flit_packer.v,^MISMATCH .* su_req: request to addr .* left 1[1-9] cycles after it was valid on host_req,dr4)
 	$(call bench_case,bench_first_round_robin,rau_top_flit_packer.v,^MISMATCH .* su_req: request to addr .* left 1[1-9] cycles after it was valid on host_req,dr4)
+	$(call bench_case,bench_write_ack_held,rau_slice_control.v,^MISMATCH .* host_rsp: WB_DONE of line .* 17 cycles after its WRITE acknowledgement on su_rsp. with an answer of the slice [12] cycles behind it,dr1)
 
 # Hold every slice clock still while the unit is idle, and load the pending table only
 # while a request or writeback waits or a parked request is matched again, which the idle

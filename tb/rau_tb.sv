@@ -1025,9 +1025,107 @@ module rau_tb;
     end
   endtask
 
+  // su_rsp cycle of the last WRITE acknowledgement and atomic answer of each slice
+  integer acknowledge_cycle [0:7];
+  integer answer_cycle [0:7];
+
+  always @(posedge clk)
+    if (since_reset >= 0 && su_rsp_valid) begin
+      if (su_rsp_data[3:0] == OP_WRITE)
+        acknowledge_cycle[su_rsp_data[12:10]] = cycle - 1;
+      else if (su_rsp_data[3:0] <= OP_CAS && su_rsp_data[9:4] < ENTRIES)
+        answer_cycle[su_rsp_data[12:10]] = cycle - 1;
+    end
+
+  // count the WRITE flits or the atomic requests that the remote side took
+  function automatic integer remote_taken(input bit write);
+    remote_taken = write ? u_remote.write_requests : u_remote.atomic_requests;
+  endfunction
+
+  // wait until the remote side has taken one more of them
+  task automatic wait_remote(input bit write, input integer taken);
+    integer waited;
+    begin
+      waited = 0;
+      while (remote_taken(write) == taken && waited < 200) begin
+        tick(1);
+        waited = waited + 1;
+      end
+      if (remote_taken(write) == taken) begin
+        $display("MISMATCH %0.3f ns cycle %0d su_req: no %0s within 200 cycles",
+                 $realtime, cycle, write ? "WRITE" : "atomic request");
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  // Let the answer to an atomic follow a WRITE acknowledgement of its slice on
+  // su_rsp, gap cycles later, on an otherwise idle unit, and check when WB_DONE
+  // and ATOMIC reach host_rsp.
+  task automatic answer_behind_write(input [2:0] slice, input integer gap);
+    reg [41:0] line;
+    integer read;
+    integer written;
+    integer answered;
+    integer taken;
+    integer spacer;
+    integer limit;
+    begin
+      wait_quiet(500);
+      tick(100);
+
+      // read a line of the slice
+      line = random_line(0, slice);
+      rfo(line, read);
+      wait_done(read, 200);
+      tick(20);
+
+      // hold the acknowledgement back until the atomic's request has left too
+      u_remote.latency = 100;
+      taken = remote_taken(1'b1);
+      writeback(line, 8'h81, 1'b0, written);
+      wait_remote(1'b1, taken);
+      u_remote.latency = 10;
+
+      // The remote side answers in su_req order, so strays for entries of
+      // other slices that never wait set the gap between the two answers.
+      for (spacer = 1; spacer < gap; spacer = spacer + 1)
+        u_remote.inject_stray({slice + spacer[2:0], 6'd40}, OP_ADD);
+      // send the atomic to a second line of the slice, as bits 0 and 3 fold onto one hash bit
+      taken = remote_taken(1'b0);
+      atomic(OP_ADD, 1'b1, word_addr(line ^ 42'h9, 0, 0), answered);
+      wait_remote(1'b0, taken);
+      wait_done(written, 300);
+      wait_done(answered, 300);
+      u_remote.latency = 40;
+
+      // check both host responses against the latency table
+      limit = gap <= 2 ? 16 : gap == 3 ? 17 : 15;
+      if (answer_cycle[slice] - acknowledge_cycle[slice] != gap) begin
+        $display("MISMATCH %0.3f ns cycle %0d su_rsp: the answer of slice %0d came %0d cycles after its WRITE acknowledgement, the phase needs %0d",
+                 $realtime, cycle, slice, answer_cycle[slice] - acknowledge_cycle[slice], gap);
+        errors = errors + 1;
+      end
+      if (done_cycle(written) - acknowledge_cycle[slice] > limit) begin
+        $display("MISMATCH %0.3f ns cycle %0d host_rsp: WB_DONE of line %h (slice %0d) %0d cycles after its WRITE acknowledgement on su_rsp, with an answer of the slice %0d cycles behind it, the limit is %0d",
+                 $realtime, done_cycle(written), line, slice, done_cycle(written) - acknowledge_cycle[slice],
+                 gap, limit);
+        errors = errors + 1;
+      end
+      if (done_cycle(answered) - done_cycle(written) > 5) begin
+        $display("MISMATCH %0.3f ns cycle %0d host_rsp: ATOMIC of slice %0d %0d cycles after the WB_DONE ahead of it, the limit is 5",
+                 $realtime, done_cycle(answered), slice, done_cycle(answered) - done_cycle(written));
+        errors = errors + 1;
+      end
+      $display("answer %0d cycles behind a WRITE acknowledgement of slice %0d: WB_DONE after %0d cycles, ATOMIC %0d cycles after its answer",
+               gap, slice, done_cycle(written) - acknowledge_cycle[slice], done_cycle(answered) - answer_cycle[slice]);
+    end
+  endtask
+
   task automatic run_dr1();
     integer handle;
     integer delay;
+    integer round;
     reg [41:0] line;
     begin
       start(40, 20000);
@@ -1055,6 +1153,11 @@ module rau_tb;
         idle_edge(delay % 8, delay, 1'b0);
       for (delay = 0; delay < 24; delay = delay + 1)
         idle_edge((delay + 3) % 8, delay, 1'b1);
+
+      // let each slice's table take an answer right behind a WRITE acknowledgement
+      phase("answers 1 to 4 cycles behind a WRITE acknowledgement of their slice");
+      for (round = 0; round < 16; round = round + 1)
+        answer_behind_write((2 * (round % 4) + round / 4 + 1) % 8, round / 4 + 1);
     end
   endtask
 
