@@ -411,9 +411,12 @@ its head slot is read and the value is registered. In the second the value
 (masked to 32 bits for a 32-bit operation) goes into bits 188:125 of the
 slot, the entry moves to ``REPLY`` or ``ISSUE``, and the ring drops the
 message. A line response writes both copy SRAMs instead. A ``WRITE``
-acknowledge moves the entry to ``REPLY`` in the second cycle, and the next
-response waits until then. A response whose entry is not in ``WAIT`` is
-dropped in the first cycle.
+acknowledge leaves the ring in its first cycle and moves the entry to
+``REPLY`` in the second, and the next response is taken in the third cycle
+at the earliest. The ``WB_DONE`` can start its send in the fourth cycle,
+unless an atomic's answer taken in the third or fourth cycle holds the
+slot SRAM, which moves the send to the fifth or sixth. A response whose entry is not in
+``WAIT`` is dropped in the first cycle.
 
 .. list-table::
    :header-rows: 1

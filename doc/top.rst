@@ -331,6 +331,31 @@ credits available and no other traffic:
    * - ``host_snp`` of a line with no entry to ``host_snprsp_valid``
        (``RSP_I``)
      - 8
+   * - ``su_rsp`` of an atomic's answer or a ``WRITE`` acknowledgement to
+       its ``ATOMIC`` or ``WB_DONE`` on ``host_rsp_valid``
+     - 15
+
+An atomic's answer can hold back the host response of the remote response
+before it in the same slice, because the slice's table takes the answer in
+two cycles, in which the send path waits for the slot SRAM (*Slice*,
+Timelines). Behind a ``WRITE`` acknowledgement, ``WB_DONE`` therefore
+depends on the cycle in which the slice's next answer is valid on
+``su_rsp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - next atomic's answer of the slice, cycles after the acknowledgement
+     - ``WB_DONE`` on ``host_rsp_valid``, cycles after the acknowledgement
+   * - 1 or 2
+     - 16
+   * - 3
+     - 17
+   * - 4 or more, or none
+     - 15
+
+The answer's ``ATOMIC`` follows the ``WB_DONE`` by five cycles, the
+turnaround of the slice's class 0 credit.
 
 Order of the host channels
 --------------------------

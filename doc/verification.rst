@@ -135,11 +135,14 @@ The remote model grants 31 ``su_req`` credits from cycle 2 after each
 reset and returns a credit two cycles after each flit. It executes each
 request when the flit arrives and answers it exactly N cycles after the
 flit's cycle at the pins. An answer comes later only when two requests
-arrive in one flit, since ``su_rsp`` carries one response a cycle, or when
-the unit has no ``su_rsp`` credit free. Each remote node executes a fixed
-set of opcodes natively (all nine, none, or ``ADD``, ``XOR`` and
-``SWAP``), and the windows point at nodes whose set covers their
-``native`` mask.
+arrive in one flit, since ``su_rsp`` carries one response a cycle, when
+the unit has no ``su_rsp`` credit free, or when a run lowers N. The
+answers leave in the order of ``su_req``, so after N is lowered an answer
+that is due waits behind an earlier request's answer that is not. ``dr1``
+places an answer right behind a ``WRITE`` acknowledgement in this way.
+Each remote node executes a fixed set of opcodes natively (all nine,
+none, or ``ADD``, ``XOR`` and ``SWAP``), and the windows point at nodes
+whose set covers their ``native`` mask.
 
 The bench also plays another node that writes the remote memory. Before a
 writeback, with nothing else in flight on the line, it may change one word
@@ -195,6 +198,11 @@ cycle 2, and the initial pulses must come exactly in the cycles that the
 reset timeline gives (cycles 2 to 5 on ``host_req`` and ``su_rsp``, 2 and
 3 on ``host_wb`` and ``host_snp``). At the end of a run every credit must
 be back.
+
+In ``dr1``, ``WB_DONE`` must reach ``host_rsp`` within the time that the
+latency table of *Top level*, Miss path gives for a ``WRITE``
+acknowledgement with the answer to an atomic of its slice 1 to 4 cycles
+behind it, and that ``ATOMIC`` at most five cycles after the ``WB_DONE``.
 
 Some requests are watched from their cycle on ``host_req`` to their first
 half on ``su_req``, and each must take at most 10 cycles. A miss watched
@@ -337,7 +345,14 @@ the findings are those of the design review.
      - A lone request, a lone snoop, an RFO and a writeback go to slices
        that have been idle for hundreds of cycles. Then a request or a
        snoop goes to each slice 0 to 23 cycles after the previous answer
-       from it. Every answer has a limit on its delay.
+       from it. Every answer has a limit on its delay. Last, in 16 rounds
+       over all slices, the answer to an atomic follows a ``WRITE``
+       acknowledgement of its slice on ``su_rsp`` 1 to 4 cycles later,
+       with strays for other slices between them. ``WB_DONE`` and
+       ``ATOMIC`` must reach ``host_rsp`` within the times of the top
+       document's latency table (16, 16, 17 and 15 cycles after the
+       acknowledgement, and the ``ATOMIC`` at most 5 cycles after the
+       ``WB_DONE``).
      - snoop to a free line
      - DR-1
    * - ``dr2``
@@ -512,9 +527,10 @@ same rounds, and ``+test=overtake`` runs them alone. In the run
 ``func-top-ot`` (below) every run passed, and the writeback went first in
 all eight rounds of ``hazards``.
 
-All twelve runs together take about 24 seconds with Verilator, 12 of them
-in ``workload`` and 5 in ``dr4`` (bench build of the RTL with the mended
-miss path).
+All twelve runs together took 27.3 seconds with Verilator, one after
+another on a machine shared with other jobs, 13.2 of them in ``workload``,
+6.0 in ``dr4`` and 0.2 in ``dr1`` (bench build of the RTL with the mended
+miss path and the ``dr1`` phase behind a ``WRITE`` acknowledgement).
 
 Figures
 -------
@@ -757,6 +773,12 @@ in the row):
      - first-issue requests picked round robin instead of oldest first
      - in ``dr4``, RFOs passed round robin after a lead of slice 3 or 2
        leave after 11 cycles
+   * - ``bench_write_ack_held.tcl``
+     - the acknowledge term of the response pop tied to 0, so a waiting
+       entry's ``WRITE`` acknowledge stays in the ring and is taken again
+       two cycles later
+     - in ``dr1``, ``WB_DONE`` 17 cycles after its acknowledgement in the
+       eight rounds with the answer 1 or 2 cycles behind it
 
 The full slot store of ``hazards`` catches three mutants that an earlier
 bench missed: a slot left out of the free list at reset and an entry that
@@ -795,11 +817,17 @@ not count that.
      - the enable of slice 1's clock gate stuck at 1
      - Slice 1's clock keeps running while the slice is idle, as above.
 
-An earlier draw of the slice also held ``response_write_ack`` stuck at 0
-in ``response_pop``, which leaves a write acknowledgement in the down-link
-buffer for two more cycles and delays its ``su_rsp`` credit. The interface
-bounds neither that credit's turnaround nor the delay of ``WB_DONE``, so
-no port-level test can catch it. The current RTL's draw does not contain
+The slice's draw in run func-slice-19, on the RTL with the send hold, left
+``response_write_ack`` stuck at 0 in ``response_pop`` alive. A waiting
+entry's ``WRITE`` acknowledge then stays in the slice's ring and is taken
+a second time two cycles later, when its entry no longer waits, so an
+atomic's answer right behind it reaches the table one cycle later and
+holds back the ``WB_DONE`` by one more cycle (17 cycles after the
+acknowledgement instead of 16). The last phase of ``dr1`` catches it in
+every slice with the answer 1 or 2 cycles behind the acknowledgement
+(``bench_write_ack_held.tcl``). In the rounds with 3 and 4 cycles
+between them, ``WB_DONE`` comes in the same cycle as on the RTL. Sign-off
+has not been run again with this phase, so the figures above do not count
 it.
 
 A second draw

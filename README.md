@@ -118,7 +118,7 @@ scale-up pin check and that check's failing case. Other targets:
 | `make top-check-pins`, `top-check-pins-case` | the check of the scale-up pins on the top's floorplan (alternate M3, M5 and M7 tracks within the column), and the check failing on two pins on neighbouring tracks and one outside the column |
 | `make top-cts`, `top-route`, `top-final` | the top's clock tree, route and GDS |
 | `make slice-picture ODB=... PNG=...`, `top-picture ODB=... PNG=...` | a layout picture of any slice or top database, such as a stopped run's (doc/slice.rst) |
-| `make bench-cases` | the bench failing on thirteen faulty copies of the RTL: nine of the slice's table, hold queue and line buffer, one of the top's host receive and three of the flit packer, for its checks of held snoops and their release, of parked requests, of a request held behind an older writeback, of an atomic and a writeback of one word that match neither serial order, and of the miss bound (doc/verification.rst) |
+| `make bench-cases` | the bench failing on fourteen faulty copies of the RTL: ten of the slice's table, hold queue and line buffer, one of the top's host receive and three of the flit packer, for its checks of held snoops and their release, of parked requests, of a request held behind an older writeback, of an atomic and a writeback of one word that match neither serial order, of the miss bound, and of the delay of `WB_DONE` with an answer close behind its acknowledgement (doc/verification.rst) |
 | `make own-checks`, `own-checks-cases` | the project's own checks of the targets that `signoff` does not measure, and their failing cases (doc/own_checks.rst) |
 | `make -k signoff` | every level to GDS and its views, `signoff run` on each level, then the own checks on the final databases |
 
