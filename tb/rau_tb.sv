@@ -1204,7 +1204,9 @@ module rau_tb;
   endtask
 
   // print the mean, least and most cycles between marks
-  task automatic show_intervals(input [8*24-1:0] what, input integer count, input integer marks [0:63]);
+  integer interval_mark [0:63];
+
+  task automatic show_intervals(input [8*24-1:0] what, input integer count);
     integer index;
     integer gap;
     integer least;
@@ -1213,14 +1215,14 @@ module rau_tb;
       least = 1 << 30;
       most = 0;
       for (index = 1; index < count; index = index + 1) begin
-        gap = marks[index] - marks[index - 1];
+        gap = interval_mark[index] - interval_mark[index - 1];
         if (gap < least)
           least = gap;
         if (gap > most)
           most = gap;
       end
       $display("line rate: %0d %0s, one every %0.1f cycles on average, %0d to %0d apart",
-               count, what, 1.0 * (marks[count - 1] - marks[0]) / (count - 1), least, most);
+               count, what, 1.0 * (interval_mark[count - 1] - interval_mark[0]) / (count - 1), least, most);
     end
   endtask
 
@@ -1249,7 +1251,9 @@ module rau_tb;
             marks[index] = marks[other];
             marks[other] = swap;
           end
-      show_intervals("RFO_DATA responses", 64, marks);
+      for (index = 0; index < 64; index = index + 1)
+        interval_mark[index] = marks[index];
+      show_intervals("RFO_DATA responses", 64);
 
       phase("their 64 writebacks back to back, every word changed");
       write_marks = 0;
@@ -1258,8 +1262,11 @@ module rau_tb;
       wait_quiet(5000);
       if (write_marks != 64)
         fail("line rate: not every writeback left as one WRITE flit");
-      else
-        show_intervals("WRITE flits", 64, write_mark);
+      else begin
+        for (index = 0; index < 64; index = index + 1)
+          interval_mark[index] = write_mark[index];
+        show_intervals("WRITE flits", 64);
+      end
     end
   endtask
 
@@ -2812,7 +2819,11 @@ module rau_tb;
     reg [41:0] own [0:1];
     reg [41:0] written [0:1];
     begin
-      others = pattern == 0 ? '{1, 3, 4, 6, 7, 1} : '{7, 4, 1, 6, 3, 7};
+      if (pattern == 0) begin
+        others[0] = 1; others[1] = 3; others[2] = 4; others[3] = 6; others[4] = 7; others[5] = 1;
+      end else begin
+        others[0] = 7; others[1] = 4; others[2] = 1; others[3] = 6; others[4] = 3; others[5] = 7;
+      end
       own[0] = random_line(0, 0);
       own[1] = random_line(1, 0);
       written[0] = random_line(2, 2);
