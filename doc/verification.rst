@@ -561,8 +561,8 @@ Figures
      - every run
      - cycles simulated
 
-The bench checks of the runs ``func-top-19`` and ``func-slice-19``
-printed these figures on the RTL and bench of commit d799680:
+The bench checks of the runs ``func-top-20`` and ``func-slice-20``
+printed these figures on the RTL and bench of commit 3f1cb67:
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +613,7 @@ every copy counts. No line or branch is excluded.
      - lines covered
      - branches covered
    * - ``rau_slice``
-     - 29 of 30 (97%)
+     - 30 of 30 (100%)
      - 19 of 20 (95%)
      - 583 of 583
      - 369 of 369
@@ -624,21 +624,18 @@ every copy counts. No line or branch is excluded.
      - 582 of 582
 
 All figures are from ``signoff run`` with the default draw,
-``--only lock,design,bench,mutants,coverage`` and ``-j 4``, in the runs
-``func-slice-19`` and ``func-top-19`` (each under ``build/signoff``), on
-the RTL and bench of commit d799680. The bars are 85% and 70% for mutants
-and 90% for lines and branches. Both runs passed all 15 bench items and
-printed 656, 325 and 163 operations per 1000 cycles. ``make
-function-slice`` and ``make function-top`` run the same checks without
-coverage.
+``--only lock,design,bench,mutants,coverage``, in the runs
+``func-slice-20`` (``-j 3``) and ``func-top-20`` (``-j 4``), each under
+``build/signoff``, on the RTL and bench of commit 3f1cb67. The bars are
+85% and 70% for mutants and 90% for lines and branches. Both runs passed
+all 15 bench items and printed 656, 325 and 163 operations per 1000
+cycles. ``make function-slice`` and ``make function-top`` run the same
+checks without coverage.
 
 The top's two survivors are the enables of the clock gates of slices 0
 and 1 stuck at 1, which no port shows and ``make check-slice-gates``
 catches. The slice's survivor in its control draw is the pending table's
-load stuck at 1, caught the same way. Its survivor in the full draw,
-``response_write_ack`` stuck at 0 in the logic of ``response_pop``, holds
-a remote ``WRITE`` acknowledge in the slice's buffer for two more cycles;
-no phase of the bench checks that timing yet.
+load stuck at 1, caught the same way.
 
 Two phases of ``hazards`` catch two mutants of the slice that earlier
 benches missed:
@@ -797,9 +794,8 @@ holds back the ``WB_DONE`` by one more cycle (17 cycles after the
 acknowledgement instead of 16). The last phase of ``dr1`` catches it in
 every slice with the answer 1 or 2 cycles behind the acknowledgement
 (``bench_write_ack_held.tcl``). In the rounds with 3 and 4 cycles
-between them, ``WB_DONE`` comes in the same cycle as on the RTL. Sign-off
-has not been run again with this phase, so the figures above do not count
-it.
+between them, ``WB_DONE`` comes in the same cycle as on the RTL. Run
+func-slice-20 catches it, with 30 of 30.
 
 A second draw
 ~~~~~~~~~~~~~
