@@ -453,3 +453,12 @@ slack at FF, and overflow the global router's.
      - 207 at the end of the route stage (243 first route)
      - 0 router violations; sign-off not ended
      - 217,505 um2 design area at global route
+   * - slice-17-repairs
+     - slice
+     - present RTL (37 entries, held-snoop release, send yield, other-line hit); synthesis to detailed route (0 violations); ECO stopped on 4 frozen-route violations
+     - -45.0 after the tree, -19.0 at global route, -19.1 routed
+     - -0.6 after the tree, -0.02 at global route, -0.06 routed
+     - +4.0 after the tree, +1.4 at global route, +3.1 routed
+     - 0 at global route
+     - 0 router violations; 4 after the ECO's frozen route
+     - 49,371 cells after synthesis

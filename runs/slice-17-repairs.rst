@@ -10,6 +10,7 @@ d799680, on this machine::
 
     make slice-groute FLOW_CORES=8
     make slice-route FLOW_CORES=10
+    make slice-eco FLOW_CORES=12
 
 The top's function checks (run func-top-19) and the slice's (run
 func-slice-19) ran beside it on four threads.
@@ -76,18 +77,45 @@ port budget path) and one clock gate enable in the pending table
 (-5.0 ps). The table's compares no longer reach the park count or the
 hold queue.
 
-.. image:: slice-17-repairs.png
-
-The picture is the globally routed slice.
-
 Detailed route
 --------------
 
-Started at 02:47 on ten threads from the global route above.
+The detailed route took 1 hour 56 minutes on ten threads at 25.2 GB peak
+(1 hour 40 minutes on eleven threads in run slice-15-rebuild). Its
+violations after each pass were 20,968, 3,201, 2,249, 135 and 0, and the
+antenna check found no pin or net violation. Fill cells followed.
+
+.. image:: slice-17-repairs.png
+
+The picture is the routed slice.
+
+ECO
+---
+
+The ECO's first session read the routed slice in the flow's extraction
+(from ``5_4_eco.log``)::
+
+    before setup slow  worst    -19.1 ps, total   -0.057 ns, failing endpoints 9
+    before hold  fast  worst      3.1 ps, total    0.000 ns, failing endpoints 0
+    before clock pins over 60 ps of slew at SS 0, pins over the slew limit 95
+    Setup: 15 cells swapped to a faster twin, 0 endpoints left short of 5 ps with no cell left to swap
+    35 cells new or resized, 15 threshold swaps
+    Corner check: 66 routed nets against the rest, 133391 rectangle pairs compared
+    Warning: 7 frozen nets left closer than the corner spacing (ECO_CORNER_KEEP)
+    Detailed route violations after the ECO: 4
+    Error: eco.tcl, 211 the ECO left 4 detailed route violations
+
+Its frozen route left four violations at one place on M2 (x 35.545 um,
+y 168.61 um, one metal spacing and three end-of-line keep-outs), so the
+stage stopped with ``eco_failed.odb``. Run slice-16-clean met the same
+kind of finding with the ECO's clean route, which routes every signal
+wire again from its guides and took 1 hour 51 minutes there. It was not
+started, because it could not end within this session.
 
 Not run
 -------
 
-The ECO on the routed slice, the final stage, the views and a sign-off
-run have not been run on this RTL, and nothing of the top has been laid
-out on it.
+The ECO's clean route, the final stage, the views and a sign-off run have
+not been run on this RTL, and nothing of the top has been laid out on it.
+The setup after the ECO's swaps was not read, since the stage stopped
+before its timing report.

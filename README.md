@@ -16,8 +16,10 @@ seed. A held snoop waits only for the operations that were pending on its
 line when it arrived. A miss no longer loses cycles to the slice's send
 path, to its own slice's write at the flit packer or to younger requests
 of other slices. Both levels must therefore be laid out and signed off
-again. This machine holds no layout of the earlier RTL, and the slice's
-run on the present RTL (run slice-17-repairs) is described there.
+again. This machine holds no layout of the earlier RTL. On the present
+RTL the slice is routed with 0 violations, setup -19.1 ps at SS in 9
+endpoints and hold +3.1 ps at FF, and its timing ECO stopped on four
+frozen-route violations before the clean route (run slice-17-repairs).
 
 The last layouts, on an earlier machine and the earlier RTL, were these.
 The slice gave SIGNOFF PASS with 27 checks (run slice-16-clean: setup
@@ -122,7 +124,9 @@ Each stage is redone when the content of its inputs changes.
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - Both levels must be laid out again on the present RTL and signed off.
-  The slice's run on it (run slice-17-repairs) records how far it got.
+  The slice's run on it (run slice-17-repairs) reached the ECO, whose
+  frozen route left four violations, so the ECO's clean route, the final
+  stage, the views and sign-off follow, then the top.
   On the trial of the larger table the slice's setup at SS after the tree
   fell from -42.9 ps (run slice-13-route) to -90.7 ps, on paths from the
   request's line compare to the park count and the hold queue, which the
