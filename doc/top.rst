@@ -146,7 +146,12 @@ request is matched against the four windows a cycle ahead, on the buffer
 contents and window settings as they will be after the edge, and the
 results are kept in registers, from which the head's result is picked. A
 configuration packet therefore takes effect for the request right behind
-it without a lost cycle. The slice hash of a host line is formed as the
+it without a lost cycle. Each request is compared with the stored windows
+and, apart, with the settings of the configuration packet at the head, and
+the packet's write picks between the two results last: the write follows
+the head's own match through the own response queue, so it reaches each
+result through one select rather than through the settings of every
+compare. The slice hash of a host line is formed as the
 message arrives and kept in three flops beside its buffer. A freed buffer
 returns its credit in the next cycle. The
 ``su_rsp`` credits thus come back two cycles after the transfer, and

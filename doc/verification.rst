@@ -561,8 +561,11 @@ Figures
      - every run
      - cycles simulated
 
-The bench checks of the runs ``func-top-20`` and ``func-slice-20``
-printed these figures on the RTL and bench of commit 3f1cb67:
+The bench checks of the runs ``func-top-21`` and ``func-slice-20``
+printed these figures, ``func-slice-20`` on the RTL and bench of commit
+3f1cb67 and ``func-top-21`` on the same bench with the window match in its
+present form, which a Yosys equivalence proof (equiv_make, equiv_simple,
+equiv_induct) finds equal to the one before:
 
 .. list-table::
    :header-rows: 1
@@ -621,20 +624,26 @@ every copy counts. No line or branch is excluded.
      - 28 of 30 (93%)
      - 20 of 20 (100%)
      - 1034 of 1034
-     - 582 of 582
+     - 578 of 578
 
 All figures are from ``signoff run`` with the default draw,
 ``--only lock,design,bench,mutants,coverage``, in the runs
-``func-slice-20`` (``-j 3``) and ``func-top-20`` (``-j 4``), each under
-``build/signoff``, on the RTL and bench of commit 3f1cb67. The bars are
-85% and 70% for mutants and 90% for lines and branches. Both runs passed
-all 15 bench items and printed 656, 325 and 163 operations per 1000
-cycles. ``make function-slice`` and ``make function-top`` run the same
-checks without coverage.
+``func-slice-20`` (``-j 3``, RTL and bench of commit 3f1cb67) and
+``func-top-21`` (``-j 4``, the same bench and the window match in its
+present form), each under ``build/signoff``. The bars are 85% and 70% for
+mutants and 90% for lines and branches. Both runs passed all 15 bench
+items and printed 656, 325 and 163 operations per 1000 cycles.
+``make function-slice`` and ``make function-top`` run the same checks
+without coverage.
 
-The top's two survivors are the enables of the clock gates of slices 0
-and 1 stuck at 1, which no port shows and ``make check-slice-gates``
-catches. The slice's survivor in its control draw is the pending table's
+The top's two survivors in ``func-top-21`` are the wake condition of slice
+0's clock gate (``wake != 2'd0`` in ``rau_top_clock_reset``) stuck at 1 and
+the enable of slice 1's gate stuck at 1. Both keep a slice clock running
+while the unit is idle, which no port shows. The monitor of
+``make check-slice-gates`` fails any slice clock that runs at idle, and its
+case run shows it failing slices 0 and 1 with their enables stuck at 1;
+the wake mutant itself was not run against it. In ``func-top-20`` the two
+survivors were the enables of slices 0 and 1. The slice's survivor in its control draw is the pending table's
 load stuck at 1, caught the same way.
 
 Two phases of ``hazards`` catch two mutants of the slice that earlier

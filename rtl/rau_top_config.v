@@ -47,8 +47,9 @@ module rau_top_config (
         end
     endgenerate
 
-    // hold the windows, giving each one's settings after the edge
+    // hold the windows
     wire [3:0]   enable_all;
+    wire [3:0]   write_all;
     wire [143:0] base_all;
     wire [143:0] mask_all;
     wire [39:0]  node_all;
@@ -81,9 +82,10 @@ module rau_top_config (
                 end
             end
 
-            assign enable_all[w] = rst_sync_n & (write ? cfg_enable : enable);
-            assign base_all[36*w +: 36] = write ? cfg_base : base;
-            assign mask_all[36*w +: 36] = write ? cfg_mask : mask;
+            assign enable_all[w] = enable;
+            assign write_all[w] = write;
+            assign base_all[36*w +: 36] = base;
+            assign mask_all[36*w +: 36] = mask;
             assign node_all[w*10 +: 10] = window_node;
             assign native_all[w*9 +: 9] = window_native;
         end
@@ -95,28 +97,47 @@ module rau_top_config (
     // head select. A slot holds the opcode in bits 3:0 and the page in bits
     // 60:25. The request arriving in this cycle is matched once and its
     // result goes to the slot it is written into.
+    //
+    // A window written in this cycle gives its new settings after the edge.
+    // Each field is compared with the stored windows and, apart, with the
+    // packet's settings, and the write picks between the two results last,
+    // so that the write, which follows the head's own match through the own
+    // response queue, reaches each match through one select rather than
+    // through the settings of every compare.
     function [4:0] match;
         input [60:0]  field;
+        input         reset_n;
         input [3:0]   enables;
+        input [3:0]   writes;
         input [143:0] bases;
         input [143:0] masks;
+        input         new_enable;
+        input [35:0]  new_base;
+        input [35:0]  new_mask;
         integer       window;
+        reg           new_hit;
         begin
             match[4] = field[3:0] <= OP_RFO;
+            new_hit = new_enable & (((field[60:25] ^ new_base) & new_mask) == 36'd0);
             for (window = 0; window < 4; window = window + 1)
-                match[window] = enables[window]
-                              & (((field[60:25] ^ bases[36*window +: 36]) & masks[36*window +: 36]) == 36'd0);
+                match[window] = reset_n
+                              & (writes[window]
+                                 ? new_hit
+                                 : enables[window]
+                                   & (((field[60:25] ^ bases[36*window +: 36]) & masks[36*window +: 36]) == 36'd0));
         end
     endfunction
 
-    wire [4:0]  arriving_match = match(arriving, enable_all, base_all, mask_all);
+    wire [4:0]  arriving_match = match(arriving, rst_sync_n, enable_all, write_all, base_all, mask_all,
+                                       cfg_enable, cfg_base, cfg_mask);
     wire [15:0] slot_hit_next;
     wire [3:0]  slot_access_next;
 
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_slot
-            wire [4:0] stored_match = match(slots[61*s +: 61], enable_all, base_all, mask_all);
+            wire [4:0] stored_match = match(slots[61*s +: 61], rst_sync_n, enable_all, write_all, base_all,
+                                            mask_all, cfg_enable, cfg_base, cfg_mask);
             wire [4:0] next_match = written[s] ? arriving_match : stored_match;
 
             assign slot_hit_next[4*s +: 4] = next_match[3:0];

@@ -38,9 +38,9 @@ grid, LVS, electrical, slack and clocks checks and had no verdict.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| workload throughput, native operations | at least 640 per 1000 cycles at every seed | 656 (seeds 1 to 4 give 656 to 668, each over 20,000 cycles after 2,500 of warm-up) | bench `test=workload`, run func-top-20 |
-| emulated operations (reported beside it) | none | 325 per 1000 cycles | bench `test=emulated`, run func-top-20 |
-| miss to `su_req` | at most 10 cycles | 10 at worst, of 232 watched misses, 150 of them among other slices' traffic | bench `test=dr4`, run func-top-20 |
+| workload throughput, native operations | at least 640 per 1000 cycles at every seed | 656 (seeds 1 to 4 give 656 to 668, each over 20,000 cycles after 2,500 of warm-up) | bench `test=workload`, run func-top-21 |
+| emulated operations (reported beside it) | none | 325 per 1000 cycles | bench `test=emulated`, run func-top-21 |
+| miss to `su_req` | at most 10 cycles | 10 at worst, of 232 watched misses, 150 of them among other slices' traffic | bench `test=dr4`, run func-top-21 |
 | `ENTRIES` | 24 to 48, the smallest at which the RTL sustains 640 | 37 (the transaction model alone gives 35) | sizing document |
 | slice cells at synthesis | planned 48,000 (estimate 24,000) | 49,371 at 37 entries (1.5 times the plan is allowed) | `make slice-synth`, runs/slice-17-repairs |
 | top cells at synthesis, slices excluded | planned 32,000 (estimate 16,000) | 46,085 (1.5 times the plan is allowed) | `make top-synth` on commit d799680 (doc/top.rst, Size and timing) |
@@ -53,8 +53,8 @@ grid, LVS, electrical, slack and clocks checks and had no verdict.
 | top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 320.6 to 365.5 ps after the tree on the rebuilt slice's views (200.2 to 231.2 ps at FF), slice-facing registers up to 51.8 ps off at SS and 72.3 ps at FF; 302.0 to 347.0 ps at global route with resistance-aware layers | runs/top-25-links |
 | top hold, FF | 0 (10 ps margin in repair) | final top -50.8 ps (40 endpoints) and 611 slew violations, without the ECO, which was stopped; -78.1 ps after the tree, -4.8 ps at the route stage's global route | runs/top-26-column |
 | scan chains | 4 a slice, 8 in the top, balanced within 10% | slice 2,580 to 2,581 flops a chain, shift simulation passes on the final netlist | `make slice-check`, `make scan-shift-slice SCAN_STAGE=6_final`, runs/slice-13-route |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 100% (30 of 30) and 95% (19 of 20) in control; top 93% (28 of 30) and 100% in control. The three survivors (two slice clock gate enables in the top, the slice's table load) are caught by `make check-slice-gates`, which sign-off does not count | signoff mutants at both levels on commit 3f1cb67, runs func-slice-20 and func-top-20 |
-| RTL lines and branches covered | at least 90% | 100% at both levels (slice 583 lines, 369 branches; top 1,034 and 582) | signoff coverage, runs func-slice-20 and func-top-20 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 100% (30 of 30) and 95% (19 of 20) in control; top 93% (28 of 30) and 100% in control. The three survivors (two slice clock gate enables in the top, the slice's table load) are caught by `make check-slice-gates`, which sign-off does not count | signoff mutants, run func-slice-20 on commit 3f1cb67 and run func-top-21 on the window match's present form |
+| RTL lines and branches covered | at least 90% | 100% at both levels (slice 583 lines, 369 branches; top 1,034 and 578) | signoff coverage, runs func-slice-20 and func-top-21 |
 | SLVT share | at most 35% | slice 1.1% after global route (652 of 61,013 cells), 0% placed at both levels | runs/slice-13-route; `make check-threshold`, placed databases of 2f3269a |
 | idle and two-slice power | at most 15% and 40% of full load | 12.2% and 34.6% on the globally routed slice, 9.3% and 32.3% after leakage recovery (estimates, placement views with ideal clocks) | `make check-power-ratio`, runs/slice-10-leakage |
 | static IR drop at 1.25 times full load | 3% per rail, shared 1% slice and 2% top | slice 1.28% (VSS) on the globally routed slice, over its share, top 1.04% (estimates, with no drop read at no load); signoff's own drop on the routed slice at full load was 3.51% (VSS) against 0.8% at the wait list's SRAM in run slice-12-route and is 0.50% (VSS) and 0.48% (VDD) in run slice-13-route | `make check-ir-margin`, doc/own_checks.rst, runs/checks-01-ir-offset, runs/slice-12-route, runs/slice-13-route |
@@ -63,7 +63,7 @@ grid, LVS, electrical, slack and clocks checks and had no verdict.
 
 Figures from runs on placeholder slice views, on placement parasitics or
 on the SRAM macros' typical-only model are estimates. The runs
-func-slice-20 and func-top-20 are `signoff run` on the present RTL and
+func-slice-20 and func-top-21 are `signoff run` on the present RTL and
 bench with `--only lock,design,bench,mutants,coverage` (doc/verification.rst).
 
 ## Layout of the repository
