@@ -35,6 +35,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
 
+# Reserved fields of the interface's channels (Interface, field tables): the top does not
+# store them (Top, Buffers), so their inputs have no load, and it sends the reserved bits of
+# the snoop response as zero
+[[allow]]
+what = "unread_input"
+names = ["host_req_data[5]", "host_req_data[6]", "host_req_data[7]"]
+reason = "bits 7:5 of a host request are reserved and not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["host_snp_data[52]", "host_snp_data[53]", "host_snp_data[54]", "host_snp_data[55]",
+         "host_snp_data[56]", "host_snp_data[57]", "host_snp_data[58]", "host_snp_data[59]",
+         "host_snp_data[60]", "host_snp_data[61]", "host_snp_data[62]", "host_snp_data[63]"]
+reason = "bits 63:52 of a snoop are reserved and not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["host_wb_data[52]", "host_wb_data[53]", "host_wb_data[54]", "host_wb_data[55]",
+         "host_wb_data[56]", "host_wb_data[57]", "host_wb_data[58]", "host_wb_data[59]",
+         "host_wb_data[60]", "host_wb_data[61]", "host_wb_data[62]", "host_wb_data[63]"]
+reason = "bits 63:52 of a writeback are reserved and not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["su_rsp_data[13]", "su_rsp_data[14]", "su_rsp_data[15]", "su_rsp_data[16]", "su_rsp_data[17]",
+         "su_rsp_data[18]", "su_rsp_data[19]", "su_rsp_data[20]", "su_rsp_data[21]", "su_rsp_data[22]",
+         "su_rsp_data[23]", "su_rsp_data[24]", "su_rsp_data[25]", "su_rsp_data[26]", "su_rsp_data[27]",
+         "su_rsp_data[28]", "su_rsp_data[29]", "su_rsp_data[30]", "su_rsp_data[31]", "su_rsp_data[32]",
+         "su_rsp_data[33]", "su_rsp_data[34]", "su_rsp_data[35]", "su_rsp_data[36]", "su_rsp_data[37]",
+         "su_rsp_data[38]", "su_rsp_data[39]", "su_rsp_data[40]", "su_rsp_data[41]", "su_rsp_data[42]",
+         "su_rsp_data[43]", "su_rsp_data[44]", "su_rsp_data[45]", "su_rsp_data[46]", "su_rsp_data[47]",
+         "su_rsp_data[48]", "su_rsp_data[49]", "su_rsp_data[50]", "su_rsp_data[51]", "su_rsp_data[52]",
+         "su_rsp_data[53]", "su_rsp_data[54]", "su_rsp_data[55]", "su_rsp_data[56]", "su_rsp_data[57]",
+         "su_rsp_data[58]", "su_rsp_data[59]", "su_rsp_data[60]", "su_rsp_data[61]", "su_rsp_data[62]",
+         "su_rsp_data[63]"]
+reason = "bits 63:13 of a scale-up response are reserved and not stored"
+
+[[allow]]
+what = "constant_output"
+names = ["host_snprsp_data[12]", "host_snprsp_data[13]", "host_snprsp_data[14]", "host_snprsp_data[15]"]
+reason = "bits 15:12 of a snoop response are reserved and sent as zero"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -470,8 +470,39 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Keep a failed result apart from the stage's output
+# With ECO_CORNER_KEEP = 1, violations that the frozen route left between a new wire and a
+# frozen one go to the clean route as well: their nets join eco_corner_left.txt, and the
+# clean route (eco_clean.tcl) routes the whole database again and fails on any violation
+# that it leaves. On the slice of run slice-17-repairs the frozen route left four on M2
+# (a metal spacing and three end-of-line keep-outs) between a new wire and a frozen one.
 set unrouted [expr {![design_is_routed]}]
+if {$route_violations > 0 && !$unrouted && $keep_conflicts} {
+    set violation_nets {}
+    set drc [open $drc_report]
+    foreach line [split [read $drc] \n] {
+        foreach source [regexp -all -inline {net:[^\s]+} $line] {
+            set name [string range $source 4 end]
+            if {$name ni $violation_nets} {
+                lappend violation_nets $name
+            }
+        }
+    }
+    close $drc
+    if {$violation_nets eq {}} {
+        error "$drc_report lists $route_violations violations but names no net"
+    }
+    set left [open $::env(OBJECTS_DIR)/eco_corner_left.txt a]
+    foreach name $violation_nets {
+        puts $left $name
+    }
+    close $left
+    puts $report "detailed route violations left for the clean route (ECO_CORNER_KEEP):\
+        $route_violations on the nets [join $violation_nets {, }]"
+    puts "Warning: $route_violations detailed route violations left for the clean route (ECO_CORNER_KEEP)"
+    set route_violations 0
+}
+
+# Keep a failed result apart from the stage's output
 if {$route_violations > 0 || $unrouted} {
     close $report
     write_db $block_results/eco_failed.odb

@@ -180,9 +180,10 @@ export POST_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_post.tcl
 # allowed the kernel killed the fifth route's session for lack of memory (each route's
 # session waits for the next, so six held the slice at once). The ECO therefore keeps the
 # findings of its first route (ECO_CORNER_KEEP, no further rounds), and a clean route in a
-# session of its own routes the whole slice again with no net frozen and every wire in
-# place (flow/common/eco_clean.tcl), so that the router repairs them as between ordinary
-# nets.
+# session of its own destroys every signal wire and routes the whole slice again from its
+# guides with no net frozen (flow/common/eco_clean.tcl), so that the router repairs them as
+# between ordinary nets. With ECO_CORNER_KEEP the router's own violations after the frozen
+# route go to the clean route too (four on M2 in run slice-17-repairs).
 export ECO_STEPS           = setup hold ties clocks
 export ECO_CORNER_SPACING  = M1 0.018 M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040
 export ECO_CORNER_ROUNDS   = 0

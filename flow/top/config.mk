@@ -87,10 +87,14 @@ export MAX_ROUTING_LAYER     = M7
 # northeast corner and congests it. The down-link registers are set in a band across the
 # column before global placement (link_band.tcl), and freed again for the repair, which also
 # builds the scan enable's buffer tree (place_resize.tcl). Repeaters that the resizer leaves
-# outside the column are pulled onto its edge before legalization.
+# outside the column are pulled onto its edge before legalization. After the repair, every
+# signal port but the clock that still meets logic with no buffer gets one of its own
+# (port_buffers.tcl).
 export PLACE_DENSITY_LB_ADDON = 0.1
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/link_band.tcl
 export PRE_RESIZE_TCL         = $(TOP_FLOW)/place_resize.tcl
+export POST_RESIZE_TCL        = $(TOP_FLOW)/port_buffers.tcl
+export PORT_BUFFER_SKIP       = clk
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/column_gather.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

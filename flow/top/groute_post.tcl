@@ -16,6 +16,21 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
     }
     log_cmd global_route {*}$reroute_args
     log_cmd estimate_parasitics -global_routing
+
+    # Repair slew and capacitance on the fresh route's wires
+    # The fresh route moves wires that the repair had sized its repeaters for: run
+    # top-26-column ended with 611 pins over the slew limit at SS, up to 647 ps at a repeater
+    # chain's input, against 319 at the stage's global route. The repair here sizes for the
+    # wires that detailed routing follows, and only its changed nets are routed again.
+    set slew_before [sta::max_slew_violation_count]
+    repair_design_helper
+    log_cmd global_route -start_incremental
+    log_cmd detailed_placement
+    log_cmd global_route -end_incremental {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? {-resistance_aware} : {}}] \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute_repair.rpt
+    log_cmd estimate_parasitics -global_routing
+    puts "Pins over the slew limit on the fresh route: $slew_before before its repair,\
+        [sta::max_slew_violation_count] after"
 }
 
 set stage groute
