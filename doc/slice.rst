@@ -1028,6 +1028,13 @@ while every other net is held as it is:
    with findings left, the stage fails, or with ``ECO_CORNER_KEEP = 1``
    lists the findings left in ``eco.txt``, writes their nets to
    ``eco_corner_left.txt`` in the objects folder and goes on.
+#. With ``ECO_CORNER_KEEP = 1`` the router's own violations after the
+   frozen route are handled the same way: the nets that the violation
+   report names join ``eco_corner_left.txt``, ``eco.txt`` lists them, and
+   the stage goes on to the clean route. In run slice-17-repairs the
+   frozen route left four on M2 (a metal spacing and three end-of-line
+   keep-outs between a new wire and a frozen one). Without the setting a
+   violation fails the stage.
 #. The rows are filled with the fill cells of every threshold, the
    supplies are connected, and the result is written and timed on its
    extracted wires.

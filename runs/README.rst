@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record in this folder.
 ``signoff.csv`` holds the figures of the last full sign-off run of each
-level, written by ``signoff run --record`` (run slice-16-clean for the
+level, written by ``signoff run --record`` (run slice-17-repairs for the
 slice). The table
 gives the figures of each. Slack is the worst setup slack at the SS corner
 with 5% derate and 30 ps uncertainty, TNS its total, hold the worst hold
@@ -455,10 +455,19 @@ slack at FF, and overflow the global router's.
      - 217,505 um2 design area at global route
    * - slice-17-repairs
      - slice
-     - present RTL (37 entries, held-snoop release, send yield, other-line hit); synthesis to detailed route (0 violations); ECO stopped on 4 frozen-route violations
-     - -45.0 after the tree, -19.0 at global route, -19.1 routed
-     - -0.6 after the tree, -0.02 at global route, -0.06 routed
-     - +4.0 after the tree, +1.4 at global route, +3.1 routed
+     - present RTL (37 entries, held-snoop release, send yield, other-line hit); synthesis to detailed route (0 violations); ECO, clean route, setup pass, final, views and a full sign-off run: SIGNOFF PASS, 27 checks
+     - -45.0 after the tree, -19.0 at global route, -19.1 routed, +5.9 (sign-off)
+     - -0.6 after the tree, -0.02 at global route, -0.06 routed, 0 (sign-off)
+     - +4.0 after the tree, +1.4 at global route, +3.1 routed, +5.5 (sign-off)
      - 0 at global route
-     - 0 router violations; 4 after the ECO's frozen route
-     - 49,371 cells after synthesis
+     - 0 router violations after the clean route; sign-off's routing and drc pass
+     - 49,371 cells after synthesis, 8,994.2 um2 of cells (sign-off)
+   * - top-27-present
+     - top
+     - present RTL and window match, port buffers, slew repair on the fresh route, channel M7 pair; on views of the routed slice of slice-17-repairs, to detailed route (running)
+     - -0.5 after the tree, -28.1 at global route
+     - -0.0 after the tree, -0.2 at global route
+     - -17.1 after the tree, -3.9 at global route
+     - 537 first route, 531 at the end of the route stage
+     - 29,137 after the detailed route's first pass
+     - 217,433 um2 design area at global route

@@ -112,10 +112,90 @@ kind of finding with the ECO's clean route, which routes every signal
 wire again from its guides and took 1 hour 51 minutes there. It was not
 started, because it could not end within this session.
 
+ECO, second attempt
+-------------------
+
+Commit 6670103 sends the router's own violations after the frozen route to
+the clean route when ``ECO_CORNER_KEEP`` is set, as the corner findings
+already went. The stage was run again from the routed slice on eight
+threads (``make slice-eco FLOW_CORES=8``), beside the top's flow. From
+``eco.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup at SS
+     - hold at FF
+     - pins over the slew limit
+   * - routed slice (input)
+     - -19.1 ps, 9 endpoints
+     - +3.1 ps
+     - 95
+   * - ECO: 15 threshold swaps, 31 hold delay cells, frozen route of 66 nets
+     - +1.1 ps
+     - +5.9 ps
+     - 0
+   * - clean route (7 corner findings and the 4 M2 violations, every signal
+       wire routed again from its guides)
+     - -0.4 ps, 1 endpoint
+     - +5.4 ps
+     - 0
+   * - setup pass: 10 threshold swaps, no wire changed
+     - +5.9 ps
+     - +4.9 ps
+     - 0
+
+The clean route took 2 hours 16 minutes on eight threads (8,143 s), with
+21,321, 3,401, 2,213 and then 0 violations after its passes, at 24.7 GB.
+``make slice-final slice-views FLOW_CORES=6`` then took 5 minutes. The
+slice's LEF abstract equals the one written from the routed slice before
+the ECO, which the top of run top-27-present was built on.
+
+.. image:: slice-17-final.png
+
+The picture is the final slice (``make slice-picture``).
+
+Sign-off
+--------
+
+``signoff run signoff/rau_slice.toml -j 4 --record --out build/signoff/slice-17``
+gave **SIGNOFF PASS**: 27 checks passed, and frozen, antenna, rebuilt,
+levels, goals, faults and record had nothing to judge. It took 32 minutes
+beside the top's detailed route. Figures from its ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-16-clean (35 entries)
+     - this run (37 entries)
+   * - worst setup at SS
+     - +3.8 ps
+     - +5.9 ps
+   * - worst hold at FF
+     - +1.8 ps
+     - +5.5 ps
+   * - clock latency at SS, skew, clock slew
+     - (not noted)
+     - 354.0 ps, 60.3 ps, 39.3 ps
+   * - IR drop
+     - 0.50%
+     - 0.54% (3.37 mV)
+   * - power
+     - 16.28 mW
+     - 17.85 mW (SRAMs 11.25 mW, clock 3.50 mW, leakage 0.99 mW)
+   * - placed cells, cell area
+     - (not noted)
+     - 58,921, 8,994.2 um2 over a core of 24,714.8 um2
+   * - mutants, control mutants, lines, branches
+     - (not noted)
+     - 100%, 95%, 100%, 100%
+
+``runs/signoff.csv`` holds this run's figures for the slice.
+
 Not run
 -------
 
-The ECO's clean route, the final stage, the views and a sign-off run have
-not been run on this RTL, and nothing of the top has been laid out on it.
-The setup after the ECO's swaps was not read, since the stage stopped
-before its timing report.
+Flat timing of the final slice with a routed top has not been run. The
+slice's own checks (``make own-checks``) were not run on this final.

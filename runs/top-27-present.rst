@@ -1,0 +1,105 @@
+Top run 27: the present RTL
+===========================
+
+This run builds the top from synthesis on the present RTL: the repairs of
+the miss path, the age-ordered flit packer and the window match of commit
+52deedb. It was started before the slice's ECO had ended, so its slice
+views were written from the routed slice of run slice-17-repairs before
+its ECO (``5_route.odb`` as ``6_final.odb``, with the ECO's own extraction
+as its SPEF, one corner a session with ``flow/slice/views.tcl``) into a
+folder outside the build, and given to the top with ``SLICE_RESULTS``.
+The final slice's LEF abstract, written later, is byte for byte the same
+as the one this run used; its Liberty views differ only in the few arcs
+that the ECO moved. Commands, on six threads to global route and ten for
+the detailed route::
+
+    make top-views top-synth top-floorplan top-place TOP_SLICE_VIEWS=hardened SLICE_RESULTS=... TOP_CORES=6
+    make top-cts top-grt TOP_SLICE_VIEWS=hardened SLICE_RESULTS=... TOP_CORES=6
+    make top-route TOP_SLICE_VIEWS=hardened SLICE_RESULTS=... TOP_CORES=10
+
+The placement's resize step was run again once by hand (``do-3_4_place_resized``
+and the steps after it) after the port buffer script first buffered the
+reserved ports too, and the stage's manifest was then written by make.
+
+Changes since run top-26-column
+-------------------------------
+
+- Window match (commit 52deedb): each request is compared with the stored
+  windows and, apart, with the head packet's settings, and the write picks
+  last. In run top-26-column the write drove the settings of every
+  compare, and the ``slot_hit`` loop missed setup by 30.6 ps.
+- Port buffers (``flow/top/port_buffers.tcl``, after the placement
+  repair): 34 ports got a buffer, ``scan_en``, ``test_mode`` and
+  ``scan_out[39:8]``, the 34 that sign-off's electrical check found
+  without one; the 78 unread reserved inputs and the 4 tied reserved
+  outputs are left alone and listed under ``[[allow]]``.
+- The route stage repairs slew on its fresh route (``groute_post.tcl``).
+- Built for the first time: the M7 pair in the link channel between
+  slices 3 and 4, the link buffers' supply ties and the slice GDS merge.
+
+Synthesis to global route
+-------------------------
+
+Synthesis gave 45,232 cells (28,477 LVT). From the stage reports
+(``3_detailed_place.rpt``, ``top_cts.txt``, ``top_groute.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run top-26-column
+     - this run
+   * - worst setup at SS after placement, ideal clocks
+     - not noted (-32.9 ps at a trial route of the placement)
+     - +16.4 ps
+   * - worst setup at SS after the tree and its repair
+     - -63.9 ps, 20 endpoints
+     - -0.5 ps, 2 endpoints
+   * - worst hold at FF after the tree, hold buffers
+     - -78.1 ps
+     - -17.1 ps, 9 endpoints, 503 hold buffers
+   * - worst setup at SS at global route
+     - -66.3 ps, 48 endpoints
+     - -28.1 ps, 24 endpoints (``line_slice`` -28.1, ``slot_hit`` -12.6)
+   * - worst hold at FF / SS at global route
+     - -4.8 ps
+     - -3.9 ps / -12.6 ps
+   * - slew violations at global route
+     - 319
+     - 214 (164 found and 135 buffers put in on the fresh route)
+   * - overflow, first route / end of stage
+     - 243 / 207
+     - 537 / 531
+
+The tree took 25 minutes and the route stage 78. At the stage's first
+route 487 of the 537 overflow units lie at the column's northwest top,
+nearly all in gcells at y 290 to 298 um and x 190 to 220 um, on the up
+links of slices 2 to 4 (``linkbuf_2`` to ``linkbuf_4``), where the
+horizontal capacity over the slices' edges is 3 (M6 alone). The
+congestion report of the fresh route that ends the stage names 468 units
+there, 179 over slices 5 to 7 and 53 elsewhere. The cause of the rise from
+run top-26-column was not found: among this run's changes the M7 pair in
+the channel between slices 3 and 4 lies in that area, and no trial route
+without it was run.
+
+The hold misses at SS at global route are input ports of the host
+request and writeback queues, timed against the reference register that
+the SDC took when it was sourced after the tree; their registers are
+clocked 121 ps after it (``host_wb_data[7]``, OpenSTA on ``5_1_grt.odb``).
+The ECO sources the constraints again on the routed tree, as sign-off
+does.
+
+At global route the top's registers are clocked at 623.3 to 690.1 ps at SS
+(mean 666.4 ps) and the slice registers at 691.4 ps; at FF the
+slice-facing registers lie up to 74.2 ps before the slice registers.
+
+.. figure:: top-27-present.png
+
+   The top at the route stage's global route (``make top-picture``).
+
+Detailed route
+--------------
+
+The detailed route started at 531 overflow units on ten threads. Its
+first pass took 27 minutes (31.2 GB) and left 29,137 violations (28,010 in
+run top-26-column). It had not ended when this record was written.

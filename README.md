@@ -8,31 +8,24 @@ a remote fetch-and-op, compare-swap or line read on the scale-up link. It is
 built in ASAP7 at 1.0 GHz as a top level, `rau_top`, with eight hardened copies
 of one pending-table slice, `rau_slice`, and 32 SRAM macros.
 
-**State: neither level is signed off on the present RTL.** The RTL
-changed at both levels for three faults seen at the ports. The pending
-table has 37 entries (35 before), the smallest number at which the
+**State: the slice is signed off on the present RTL; the top is not.**
+The RTL changed at both levels for three faults seen at the ports. The
+pending table has 37 entries (35 before), the smallest number at which the
 workload run sustains 640 native operations per 1000 cycles with every
 seed. A held snoop waits only for the operations that were pending on its
 line when it arrived. A miss no longer loses cycles to the slice's send
 path, to its own slice's write at the flit packer or to younger requests
-of other slices. Both levels must therefore be laid out and signed off
-again. This machine holds no layout of the earlier RTL. On the present
-RTL the slice is routed with 0 violations, setup -19.1 ps at SS in 9
-endpoints and hold +3.1 ps at FF, and its timing ECO stopped on four
-frozen-route violations before the clean route (run slice-17-repairs).
-
-The last layouts, on an earlier machine and the earlier RTL, were these.
-The slice gave SIGNOFF PASS with 27 checks (run slice-16-clean: setup
-+3.8 ps at SS, hold +1.8 ps at FF, IR drop 0.50%, power 16.28 mW). The
-top was routed to 0 detailed route violations and streamed to GDS (run
-top-26-column), with 207 global-route overflow units left at the route
-stage, setup missed by 111.5 ps at SS at the window match's input paths,
-hold missed by 50.8 ps at FF, 611 slew violations and a link channel
-without supply. A partial sign-off of that top failed its structure,
-grid, LVS, electrical, slack and clocks checks and had no verdict.
+of other slices. On that RTL the slice gave SIGNOFF PASS with 27 checks
+(run slice-17-repairs: setup +5.9 ps at SS, hold +5.5 ps at FF, IR drop
+0.54%, power 17.85 mW). The top is being laid out again on the present
+RTL (run top-27-present, on a window match that keeps the configuration
+write off its compares): after the tree it missed setup by 0.5 ps at SS
+and hold by 17.1 ps at FF, and its route stage's global route ended at
+-28.1 ps, hold -3.9 ps at FF and 531 overflow units, 487 of them at the
+column's northwest top. It has no sign-off verdict.
 `signoff/pending` lists every miss with its figure.
 
-![Routed slice](runs/slice-16-clean.png)
+![Final slice](runs/slice-17-final.png)
 
 ## Targets and results
 
@@ -47,8 +40,8 @@ grid, LVS, electrical, slack and clocks checks and had no verdict.
 | flops behind clock gates | at least 90% | slice 91.5% (90 late-enabled flops left out on purpose), top 94.1% | the same syntheses |
 | slice utilization | 52% | 51.8% on the 92.88 um strip | `make slice-check`, ae4e2a2 |
 | slice setup slack at placement, SS, 5% derate | at least -50 ps for the trial | -135 ps register to register | runs/slice-07-place |
-| slice setup slack after the clock tree, SS | 0 | -42.9 ps after the tree, +8.7 ps after global route and leakage recovery, -14.3 ps on the routed slice; after the routed ECO (19 threshold swaps, 13 hold delay cells, a tie fold, a clock sink move) -6.8 ps in the flow's extraction and +4.1 ps in sign-off, with hold at FF +0.84 ps | runs/slice-13-route, runs/slice-13-eco-final |
-| slice clock insertion delay, SS | 180 ps (plan) | 374 ps mean after the tree (343 to 398 ps), 390 ps after global route | runs/slice-13-route |
+| slice setup slack after the clock tree, SS | 0 | present RTL: -45.0 ps after the tree, -19.0 ps at global route, -19.1 ps routed; after the ECO (15 threshold swaps, 31 hold delay cells), its clean route and a setup pass of 10 swaps +5.9 ps in sign-off, hold at FF +5.5 ps | runs/slice-17-repairs |
+| slice clock insertion delay, SS | 180 ps (plan) | 354.0 ps in sign-off of the final slice (skew 60.3 ps, clock slew 39.3 ps); 393.7 ps mean at global route | runs/slice-17-repairs |
 | top setup slack, SS | 0 | final top -111.5 ps (92 endpoints) at the window match's input paths, -124.6 ps in the ECO's extraction of the routed top; -63.9 ps after the tree and -66.3 ps at the route stage's global route (earlier RTL and slice views of slice-16-clean) | runs/top-26-column |
 | top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 320.6 to 365.5 ps after the tree on the rebuilt slice's views (200.2 to 231.2 ps at FF), slice-facing registers up to 51.8 ps off at SS and 72.3 ps at FF; 302.0 to 347.0 ps at global route with resistance-aware layers | runs/top-25-links |
 | top hold, FF | 0 (10 ps margin in repair) | final top -50.8 ps (40 endpoints) and 611 slew violations, without the ECO, which was stopped; -78.1 ps after the tree, -4.8 ps at the route stage's global route | runs/top-26-column |
@@ -58,8 +51,8 @@ grid, LVS, electrical, slack and clocks checks and had no verdict.
 | SLVT share | at most 35% | slice 1.1% after global route (652 of 61,013 cells), 0% placed at both levels | runs/slice-13-route; `make check-threshold`, placed databases of 2f3269a |
 | idle and two-slice power | at most 15% and 40% of full load | 12.2% and 34.6% on the globally routed slice, 9.3% and 32.3% after leakage recovery (estimates, placement views with ideal clocks) | `make check-power-ratio`, runs/slice-10-leakage |
 | static IR drop at 1.25 times full load | 3% per rail, shared 1% slice and 2% top | slice 1.28% (VSS) on the globally routed slice, over its share, top 1.04% (estimates, with no drop read at no load); signoff's own drop on the routed slice at full load was 3.51% (VSS) against 0.8% at the wait list's SRAM in run slice-12-route and is 0.50% (VSS) and 0.48% (VDD) in run slice-13-route | `make check-ir-margin`, doc/own_checks.rst, runs/checks-01-ir-offset, runs/slice-12-route, runs/slice-13-route |
-| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-16-clean, as in run slice-13-eco-final on the earlier machine); top: 0 detailed route violations and a GDS (run top-26-column), sign-off not ended, hand-off views not written | runs/slice-16-clean, `signoff run` slice-16 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in run slice-16-clean on this machine: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +3.8 ps at SS, hold +1.8 ps at FF, clock slew 44.0 ps, IR drop 0.50%, power 16.28 mW); SIGNOFF FAIL in run slice-15-rebuild on six corner spacing violations that the ECO's frozen route left; SIGNOFF PASS in run slice-13-eco-final on the earlier machine | runs/slice-16-clean, runs/slice-15-rebuild, runs/slice-13-eco-final, `signoff run` slice-16 |
+| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-17-repairs); top: not yet routed on the present RTL (run top-27-present); on the earlier RTL 0 detailed route violations and a GDS (run top-26-column) | runs/slice-17-repairs, `signoff run` slice-17 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in run slice-17-repairs on the present RTL: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +5.9 ps at SS, hold +5.5 ps at FF, clock slew 39.3 ps, IR drop 0.54%, power 17.85 mW); on the earlier RTL SIGNOFF PASS in run slice-16-clean | runs/slice-17-repairs, runs/slice-16-clean, `signoff run` slice-17 |
 
 Figures from runs on placeholder slice views, on placement parasitics or
 on the SRAM macros' typical-only model are estimates. The runs
@@ -123,24 +116,18 @@ Each stage is redone when the content of its inputs changes.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Both levels must be laid out again on the present RTL and signed off.
-  The slice's run on it (run slice-17-repairs) reached the ECO, whose
-  frozen route left four violations, so the ECO's clean route, the final
-  stage, the views and sign-off follow, then the top.
-  On the trial of the larger table the slice's setup at SS after the tree
-  fell from -42.9 ps (run slice-13-route) to -90.7 ps, on paths from the
-  request's line compare to the park count and the hold queue, which the
-  RTL now keeps off those paths (-39.3 ps after the tree, -31.2 ps at
-  global route on the trial).
-- The slice's margins were thin on the earlier RTL (setup +3.8 ps at SS,
-  hold +1.8 ps at FF, run slice-16-clean), and sign-off's notes on
-  closing report hold inside a block 4 to 6 ps worse in flat timing than
-  alone; flat timing has not been run on routed views of both levels.
-  The slice's clock insertion delay is about 351 ps at SS against the
-  plan's 180 ps, and its final utilization 55.3% against 52 +- 3%. The
-  ECO's frozen route leaves new wires too close to frozen ones at convex
-  corners, so the stage routes the whole slice again from its guides
-  whenever its corner check finds any, which costs as much as the route
+- The top must be laid out again on the present RTL and signed off
+  (run top-27-present is on its way). The slice is signed off on it (run
+  slice-17-repairs), its margins thin: setup +5.9 ps at SS and hold +5.5 ps
+  at FF, and sign-off's notes on closing report hold inside a block 4 to
+  6 ps worse in flat timing than alone.
+- Flat timing has not been run on routed views of both levels.
+  The slice's clock insertion delay is 354 ps at SS against the plan's
+  180 ps, and its final utilization 55.6% (cells and SRAMs over the core,
+  sign-off of run slice-17-repairs) against 52 +- 3%. The ECO's frozen
+  route leaves new wires too close to frozen ones at convex corners, and
+  in run slice-17-repairs four violations on M2, so the stage routes the
+  whole slice again from its guides whenever it leaves either, which costs as much as the route
   stage's detailed route (doc/slice.rst, Timing ECO).
 - The top was routed once (run top-26-column, earlier RTL): its route
   stage's global route ended with 207 overflow units, 157 of them at the
