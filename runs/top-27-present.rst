@@ -100,6 +100,25 @@ slice-facing registers lie up to 74.2 ps before the slice registers.
 Detailed route
 --------------
 
-The detailed route started at 531 overflow units on ten threads. Its
-first pass took 27 minutes (31.2 GB) and left 29,137 violations (28,010 in
-run top-26-column). It had not ended when this record was written.
+The detailed route started at 531 overflow units on ten threads, at 08:08
+UTC. Its first pass took 27 minutes (31.2 GB) and left 29,137
+violations (28,010 in run top-26-column). The passes after it left 5,596,
+4,057, 352, 193, 151, 147 (four passes), 129, 88, 88, 39 (three), 23
+(three), 12, 12, 10 (six) and 9 (three): 30 passes in 2 hours 30 minutes,
+at 36.0 GB at its peak. In run top-26-column the same route ended with 0
+violations after 17 passes in 77 minutes on twelve threads. The route was
+still running at 9 violations when this record was written, and the
+session's end stops it, so this run has no routed database.
+
+Not run
+-------
+
+The ECO, the final stage, the GDS, the hand-off views and any sign-off
+check of a laid-out top were not reached in this run. A script was ready
+to run the final stage on the route stage's database and sign-off's
+layout and timing groups once the route ended
+(``do-finish do-gds`` with ``TOP_SLICE_VIEWS=hardened``, then
+``signoff run ... --only structure,placement,macros,grid,routing,antenna,lvs,parasitics,corners,slack,clocks,electrical,power,ir,levels,crossings``).
+The top's early sign-off on this run's synthesis netlist
+(``--early``, run early-top-27) passed lock, exceptions, constrained and
+sdc.

@@ -22,7 +22,10 @@ RTL (run top-27-present, on a window match that keeps the configuration
 write off its compares): after the tree it missed setup by 0.5 ps at SS
 and hold by 17.1 ps at FF, and its route stage's global route ended at
 -28.1 ps, hold -3.9 ps at FF and 531 overflow units, 487 of them at the
-column's northwest top. It has no sign-off verdict.
+column's northwest top. Its detailed route went from 29,137 violations
+after the first pass to 9 after the 30th in 2 hours 30 minutes, and the
+session's end stopped it there, so it has no routed database and no
+sign-off verdict.
 `signoff/pending` lists every miss with its figure.
 
 ![Final slice](runs/slice-17-final.png)
@@ -42,9 +45,9 @@ column's northwest top. It has no sign-off verdict.
 | slice setup slack at placement, SS, 5% derate | at least -50 ps for the trial | -135 ps register to register | runs/slice-07-place |
 | slice setup slack after the clock tree, SS | 0 | present RTL: -45.0 ps after the tree, -19.0 ps at global route, -19.1 ps routed; after the ECO (15 threshold swaps, 31 hold delay cells), its clean route and a setup pass of 10 swaps +5.9 ps in sign-off, hold at FF +5.5 ps | runs/slice-17-repairs |
 | slice clock insertion delay, SS | 180 ps (plan) | 354.0 ps in sign-off of the final slice (skew 60.3 ps, clock slew 39.3 ps); 393.7 ps mean at global route | runs/slice-17-repairs |
-| top setup slack, SS | 0 | final top -111.5 ps (92 endpoints) at the window match's input paths, -124.6 ps in the ECO's extraction of the routed top; -63.9 ps after the tree and -66.3 ps at the route stage's global route (earlier RTL and slice views of slice-16-clean) | runs/top-26-column |
+| top setup slack, SS | 0 | present RTL: -0.5 ps after the tree (2 endpoints) and -28.1 ps at the route stage's global route (24 endpoints, the writeback slice hash and the window match); no routed top yet. Earlier RTL: final top -111.5 ps at the window match's input paths | runs/top-27-present, runs/top-26-column |
 | top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 320.6 to 365.5 ps after the tree on the rebuilt slice's views (200.2 to 231.2 ps at FF), slice-facing registers up to 51.8 ps off at SS and 72.3 ps at FF; 302.0 to 347.0 ps at global route with resistance-aware layers | runs/top-25-links |
-| top hold, FF | 0 (10 ps margin in repair) | final top -50.8 ps (40 endpoints) and 611 slew violations, without the ECO, which was stopped; -78.1 ps after the tree, -4.8 ps at the route stage's global route | runs/top-26-column |
+| top hold, FF | 0 (10 ps margin in repair) | present RTL: -17.1 ps after the tree (503 hold buffers), -3.9 ps at FF and -12.6 ps at SS at global route against the reference register taken after the tree. Earlier RTL: final top -50.8 ps (40 endpoints) without the ECO | runs/top-27-present, runs/top-26-column |
 | scan chains | 4 a slice, 8 in the top, balanced within 10% | slice 2,580 to 2,581 flops a chain, shift simulation passes on the final netlist | `make slice-check`, `make scan-shift-slice SCAN_STAGE=6_final`, runs/slice-13-route |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 100% (30 of 30) and 95% (19 of 20) in control; top 93% (28 of 30) and 100% in control. The three survivors (two slice clock gate enables in the top, the slice's table load) are caught by `make check-slice-gates`, which sign-off does not count | signoff mutants, run func-slice-20 on commit 3f1cb67 and run func-top-21 on the window match's present form |
 | RTL lines and branches covered | at least 90% | 100% at both levels (slice 583 lines, 369 branches; top 1,034 and 578) | signoff coverage, runs func-slice-20 and func-top-21 |
@@ -117,7 +120,9 @@ Each stage is redone when the content of its inputs changes.
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - The top must be laid out again on the present RTL and signed off
-  (run top-27-present is on its way). The slice is signed off on it (run
+  (run top-27-present stopped in its detailed route at 9 violations;
+  the overflow it started from, 531 units mostly at the column's
+  northwest top, is three times top-26-column's and has no cause found). The slice is signed off on it (run
   slice-17-repairs), its margins thin: setup +5.9 ps at SS and hold +5.5 ps
   at FF, and sign-off's notes on closing report hold inside a block 4 to
   6 ps worse in flat timing than alone.
