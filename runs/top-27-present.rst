@@ -104,10 +104,10 @@ The detailed route started at 531 overflow units on ten threads, at 08:08
 UTC. Its first pass took 27 minutes (31.2 GB) and left 29,137
 violations (28,010 in run top-26-column). The passes after it left 5,596,
 4,057, 352, 193, 151, 147 (four passes), 129, 88, 88, 39 (three), 23
-(three), 12, 12, 10 (six) and 9 (three): 30 passes in 2 hours 30 minutes,
-at 36.0 GB at its peak. In run top-26-column the same route ended with 0
+(three), 12, 12, 10 (six), 9 (eight) and 8 (eight): 44 passes in 2 hours 57
+minutes, at 36.0 GB at its peak. In run top-26-column the same route ended with 0
 violations after 17 passes in 77 minutes on twelve threads. The route was
-still running at 9 violations when this record was written, and the
+still running at 8 violations when this record was written, and the
 session's end stops it, so this run has no routed database.
 
 Not run

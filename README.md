@@ -23,7 +23,7 @@ write off its compares): after the tree it missed setup by 0.5 ps at SS
 and hold by 17.1 ps at FF, and its route stage's global route ended at
 -28.1 ps, hold -3.9 ps at FF and 531 overflow units, 487 of them at the
 column's northwest top. Its detailed route went from 29,137 violations
-after the first pass to 9 after the 30th in 2 hours 30 minutes, and the
+after the first pass to 8 after the 44th in 2 hours 57 minutes, and the
 session's end stopped it there, so it has no routed database and no
 sign-off verdict.
 `signoff/pending` lists every miss with its figure.
@@ -120,7 +120,7 @@ Each stage is redone when the content of its inputs changes.
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - The top must be laid out again on the present RTL and signed off
-  (run top-27-present stopped in its detailed route at 9 violations;
+  (run top-27-present stopped in its detailed route at 8 violations;
   the overflow it started from, 531 units mostly at the column's
   northwest top, is three times top-26-column's and has no cause found). The slice is signed off on it (run
   slice-17-repairs), its margins thin: setup +5.9 ps at SS and hold +5.5 ps
