@@ -725,10 +725,11 @@ Top behaviour
   10 cycles of the cycle in which it is valid on ``host_req``, when its
   slice has a free entry and a free slot (and a free line copy, for an
   RFO), nothing is parked in that slice, no earlier message waits for that
-  slice's table or in the top for that slice's down-link,
-  no older request waits in the top,
-  the down-link to its slice has a request credit, and ``su_req`` has a
-  credit.
+  slice's table or in the top for that slice's down-link, no older request
+  waits in the top, in the ``host_req`` buffers or at the flit packer, the
+  down-link to its slice has a request credit, ``su_req`` has a credit,
+  and no more than one other miss of the same slice was valid on
+  ``host_req`` in the five cycles before.
 
 Ordering and hazards
 --------------------

@@ -123,7 +123,8 @@ Miss path
 ---------
 
 A request that misses in its slice's table must leave on ``su_req`` within
-10 cycles of its arrival. The path is seven cycles long.
+10 cycles of its arrival, under the conditions that *Interface*, Top
+behaviour states. The path is seven cycles long.
 
 .. list-table::
    :header-rows: 1

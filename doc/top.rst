@@ -214,10 +214,11 @@ two. Four rules keep them for the request:
   which no first-issue request would take half 1, in a cycle without
   ``su_req`` credit, or on class 3's turn.
 
-Under the conditions that the interface states for the limit, the
-following can still hold the request. Those marked *other* come from the
-traffic of other slices, the rest from work of the request's own slice
-that the conditions leave open.
+The spare cycles go to the holds below. Those marked *other* come from
+the traffic of other slices, the rest from work of the request's own
+slice. The conditions that the interface states for the limit (Top
+behaviour) leave out the older requests in the ``host_req`` buffers and
+at the packer, and two earlier misses of the slice within five cycles.
 
 .. list-table::
    :header-rows: 1
@@ -272,48 +273,7 @@ that the conditions leave open.
 The request can be offered at the packer from cycle 6 (an atomic) or
 cycle 7 (an RFO, or an atomic that lost its table cycle to a send), and it
 must be taken by cycle 9. That leaves four or three flits, of which
-class 3's turn can take two halves when it falls among them. With
-nothing older in the top's host channels and no work of its own slice
-beyond that one send, the worst sum therefore stays within the limit as
-long as the older first-issue requests at the packer are no more than
-these:
-
-.. list-table::
-   :header-rows: 1
-
-   * - request
-     - offered from cycle
-     - flits to cycle 9
-     - older requests allowed, class 3's turn among the flits
-     - older requests allowed, no turn
-   * - atomic
-     - 6
-     - 4
-     - 5
-     - 7
-   * - atomic, table cycle lost to a send
-     - 7
-     - 3
-     - 3
-     - 5
-   * - RFO
-     - 7
-     - 3
-     - 3
-     - 5
-
-Traffic of other slices can therefore still break the bound in two ways:
-an older request or snoop of another slice ahead of the request on the
-host lane, and more older first-issue requests at the packer than the
-table allows. Such a backlog forms when ``su_req`` had no credit shortly
-before the request, or when four or more other slices release requests
-that their own tables held back (by remote responses, writebacks, sends
-or a full slot store) within a few cycles of each other. The requests of
-a slice's own earlier misses are first-issue requests too. Each slice
-holds two class 2 credits, and each comes back five cycles after its
-request left the slice when the packer takes the request at once. Two
-misses of a slice in consecutive cycles therefore both make the path, and
-a third within five cycles of the first waits for a credit.
+class 3's turn can take two halves when it falls among them.
 
 Other latencies, from the cycle in which the message is valid, with
 credits available and no other traffic:
@@ -1080,11 +1040,6 @@ follows, and the testbench can rely on them:
   share counts flits sent while class 3 has a request or a write beat
   offered, so cycles without an ``su_req`` credit, and class 3 requests
   behind a first-issue request of their own slice, do not count.
-- The miss bound holds, beyond the stated conditions, when no older
-  request or snoop waits in the top's host channels, when the request's
-  slice has no advance, snoop response or unfinished earlier miss in the
-  request's cycles, and when no more first-issue requests older than it
-  wait at the packer than Miss path allows.
 - ``host_rsp`` assembles one line at a time, and ``su_req`` collects one
   write at a time.
 - ``scan_out[7:0]`` is zero and ``scan_in[7:0]`` is unused until scan

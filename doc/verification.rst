@@ -217,7 +217,10 @@ held:
 - the remote model counted an ``su_req`` credit in the unit from the cycle
   before the miss could first reach the packer until it left.
 
-The run prints how many it counted and how many it left out. When a slice is
+The monitor does not leave out a miss behind older first-issue requests
+at the flit packer, which the interface's conditions leave out, so it
+applies the bound in more cases than the interface states it for. The run
+prints how many it counted and how many it left out. When a slice is
 idle, the first 35 misses sent to it must name each of its entries once,
 since each takes the lowest free entry and none frees before the last
 arrives. A slice whose copies are all free, after a reset or once the
