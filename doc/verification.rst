@@ -643,9 +643,11 @@ The top's two survivors in ``func-top-21`` are the wake condition of slice
 0's clock gate (``wake != 2'd0`` in ``rau_top_clock_reset``) stuck at 1 and
 the enable of slice 1's gate stuck at 1. Both keep a slice clock running
 while the unit is idle, which no port shows. The monitor of
-``make check-slice-gates`` fails any slice clock that runs at idle, and its
-case run shows it failing slices 0 and 1 with their enables stuck at 1;
-the wake mutant itself was not run against it. In ``func-top-20`` the two
+``make check-slice-gates`` fails any slice clock that runs at idle. Its
+case, ``make check-slice-gates-case``, makes exactly these two changes
+(slice 0's wake term and slice 1's enable held at 1), and on the present
+RTL the monitor fails slices 0 and 1 alone there, while
+``make check-slice-gates`` passes on the RTL as it is. In ``func-top-20`` the two
 survivors were the enables of slices 0 and 1. The slice's survivor in its control draw is the pending table's
 load stuck at 1, caught the same way.
 
