@@ -100,15 +100,49 @@ slice-facing registers lie up to 74.2 ps before the slice registers.
 Detailed route
 --------------
 
-The detailed route started at 531 overflow units on ten threads, at 08:08
-UTC. Its first pass took 27 minutes (31.2 GB) and left 29,137
+The first detailed route started at 531 overflow units on ten threads, at
+08:08 UTC. Its first pass took 27 minutes (31.2 GB) and left 29,137
 violations (28,010 in run top-26-column). The passes after it left 5,596,
 4,057, 352, 193, 151, 147 (four passes), 129, 88, 88, 39 (three), 23
 (three), 12, 12, 10 (six), 9 (eight) and 8 (eight): 44 passes in 2 hours 57
-minutes, at 36.0 GB at its peak. In run top-26-column the same route ended with 0
-violations after 17 passes in 77 minutes on twelve threads. The route was
-still running at 8 violations when this record was written, and the
-session's end stops it, so this run has no routed database.
+minutes, at 36.0 GB at its peak. In run top-26-column the same route ended
+with 0 violations after 17 passes in 77 minutes on twelve threads. The end
+of that session stopped it at 8 violations, before it wrote a database.
+
+The build survived, so the next session started the detailed route again
+from the route stage's global route, at 15:06 UTC, with the same command
+(``top-route.sha`` unchanged, so only ``do-5_2_route`` and the steps after
+it ran). It repeated the first route exactly: 29,137 violations after the
+first pass (33 minutes), 147 after the seventh, 23 after about 25 passes
+and 8 from the 40th pass on, 2 hours 44 minutes in. The 8 lie on M2 (one
+short), M3 (two spacing, three shorts) and M7 (two shorts). From the 43rd
+pass the router's stubborn-tile passes took about 25 minutes each, against
+1 to 4 minutes for the others.
+
+Overflow trial
+--------------
+
+A global route of the tree's database without the M7 pair in the channel
+between slices 3 and 4 (``scripts/trials/top_grt_without_pair.tcl``:
+its 106 wires and vias removed, the stage's ``groute_pre.tcl`` and
+``GLOBAL_ROUTE_ARGS``, four threads, 22 minutes, nothing written) ended with 505 overflow units
+against the stage's 537 at its first route. The hot spot stays where it
+was: 362 of the 505 units lie in gcells at x 200 to 220 um and y 290 to
+300 um, 265 of them vertical, at the foot of the channel between slices 3
+and 4 where it meets the channel between the two rows of slices. The pair
+therefore accounts for about 32 units, and the cause of the rise from run
+top-26-column is still not known.
+
+Port registers at global route
+------------------------------
+
+``scripts/trials/top_port_offsets.tcl`` (OpenSTA on ``5_1_grt.odb`` with
+global-route parasitics, the arrival procedures of
+``/opt/signoff/sdc.tcl``): the mean register clock arrival is 666.4 ps at
+SS and 385.4 ps at FF, and the 5,406 registers on port paths lie within
+21.2 ps of it at both corners. This is a working measure of the
+global-routed top, not sign-off's clocks check, which judges the routed
+top with extracted parasitics at three corners.
 
 Not run
 -------

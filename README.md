@@ -23,9 +23,10 @@ write off its compares): after the tree it missed setup by 0.5 ps at SS
 and hold by 17.1 ps at FF, and its route stage's global route ended at
 -28.1 ps, hold -3.9 ps at FF and 531 overflow units, 487 of them at the
 column's northwest top. Its detailed route went from 29,137 violations
-after the first pass to 8 after the 44th in 2 hours 57 minutes, and the
-session's end stopped it there, so it has no routed database and no
-sign-off verdict.
+after the first pass to 8 after the 40th, in 2 hours 44 minutes on ten
+threads, and stood there through later passes of up to 25 minutes each;
+it has no routed database and no sign-off verdict yet
+(runs/top-27-present.rst).
 `signoff/pending` lists every miss with its figure.
 
 ![Final slice](runs/slice-17-final.png)
@@ -120,9 +121,11 @@ Each stage is redone when the content of its inputs changes.
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - The top must be laid out again on the present RTL and signed off
-  (run top-27-present stopped in its detailed route at 8 violations;
+  (run top-27-present stood in its detailed route at 8 violations;
   the overflow it started from, 531 units mostly at the column's
-  northwest top, is three times top-26-column's and has no cause found). The slice is signed off on it (run
+  northwest top, is three times top-26-column's and has no cause found;
+  without the new M7 pair in the channel between slices 3 and 4 a trial
+  global route gave 505). The slice is signed off on it (run
   slice-17-repairs), its margins thin: setup +5.9 ps at SS and hold +5.5 ps
   at FF, and sign-off's notes on closing report hold inside a block 4 to
   6 ps worse in flat timing than alone.
