@@ -464,10 +464,10 @@ slack at FF, and overflow the global router's.
      - 49,371 cells after synthesis, 8,994.2 um2 of cells (sign-off)
    * - top-27-present
      - top
-     - present RTL and window match, port buffers, slew repair on the fresh route, channel M7 pair; on views of the routed slice of slice-17-repairs, to detailed route (stopped by the session's end at 8 violations after 44 passes)
+     - present RTL and window match, port buffers, slew repair on the fresh route, channel M7 pair; on views of the routed slice of slice-17-repairs, to detailed route (stopped by a session's end at 8 violations after 44 passes, run again from the same global route and stopped at landing in its 54th pass, still at 8); trial global route without the M7 pair: 505 overflow units
      - -0.5 after the tree, -28.1 at global route
      - -0.0 after the tree, -0.2 at global route
      - -17.1 after the tree, -3.9 at global route
      - 537 first route, 531 at the end of the route stage
-     - 29,137 after the detailed route's first pass, 8 after its 44th
+     - 29,137 after the detailed route's first pass, 8 from its 40th on in the second attempt
      - 217,433 um2 design area at global route

@@ -117,7 +117,19 @@ first pass (33 minutes), 147 after the seventh, 23 after about 25 passes
 and 8 from the 40th pass on, 2 hours 44 minutes in. The 8 lie on M2 (one
 short), M3 (two spacing, three shorts) and M7 (two shorts). From the 43rd
 pass the router's stubborn-tile passes took about 25 minutes each, against
-1 to 4 minutes for the others.
+1 to 4 minutes for the others. At 20:23 UTC, 5 hours 17 minutes in, it was
+in its 54th pass of at most 64, still at 8 violations, and the session's
+landing stops it again without a database.
+
+At this overflow the route stage needs more than the five to six hours
+that a session can give it, so the top cannot reach its ECO and sign-off
+in one session as it stands. Two ways are open for the next run: cut the
+overflow at the foot of the channel between slices 3 and 4 first (see
+below), or end the detailed route after about 40 passes
+(``DETAILED_ROUTE_END_ITERATION``), where it reached 8 violations, and
+leave those nets to the ECO's route of the nets with violations. The
+second was not tried; the ECO sends what its frozen route leaves to the
+clean route, which would take as long as this route.
 
 Overflow trial
 --------------
@@ -148,11 +160,11 @@ Not run
 -------
 
 The ECO, the final stage, the GDS, the hand-off views and any sign-off
-check of a laid-out top were not reached in this run. A script was ready
-to run the final stage on the route stage's database and sign-off's
-layout and timing groups once the route ended
-(``do-finish do-gds`` with ``TOP_SLICE_VIEWS=hardened``, then
-``signoff run ... --only structure,placement,macros,grid,routing,antenna,lvs,parasitics,corners,slack,clocks,electrical,power,ir,levels,crossings``).
-The top's early sign-off on this run's synthesis netlist
+check of a laid-out top were not reached in this run. A script waited for
+the route to end, to run the ECO and the final stage with the final
+slice's views (``SLICE_VIEW_DIR`` on a copy of its LEF and Liberty, since
+the views of this run differ from them by up to 120.8 ps at SS and 29.6 ps
+at FF on ``up_data[183]``'s clock-to-output), then sign-off's layout and
+timing groups. The top's early sign-off on this run's synthesis netlist
 (``--early``, run early-top-27) passed lock, exceptions, constrained and
 sdc.

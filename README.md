@@ -24,8 +24,9 @@ and hold by 17.1 ps at FF, and its route stage's global route ended at
 -28.1 ps, hold -3.9 ps at FF and 531 overflow units, 487 of them at the
 column's northwest top. Its detailed route went from 29,137 violations
 after the first pass to 8 after the 40th, in 2 hours 44 minutes on ten
-threads, and stood there through later passes of up to 25 minutes each;
-it has no routed database and no sign-off verdict yet
+threads, and was still at 8 in its 54th pass, 5 hours 17 minutes in, when
+the session landed: at this overflow the route needs more than a session,
+and the top has no routed database and no sign-off verdict
 (runs/top-27-present.rst).
 `signoff/pending` lists every miss with its figure.
 
