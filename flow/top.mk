@@ -112,16 +112,20 @@ $(TOP_STAMPS)/top-cts.done: $(TOP_STAMPS)/top-cts.sha
 	@touch $@
 
 # Global route with its repair (top-grt), then detailed route and fill cells, so that the
-# global route can be judged before the detailed route starts
-$(TOP_STAMPS)/top-route.sha: $(TOP_STAMPS)/top-cts.done flow-always
+# global route can be judged before the detailed route starts. The detailed route's settings
+# are in the route's manifest alone, so that a change to them keeps the global route.
+$(TOP_STAMPS)/top-grt.sha: $(TOP_STAMPS)/top-cts.done flow-always
 	$(call write_manifest,$(TOP_STAMPS)/top-cts.sha $(addprefix $(TOP_HOOKS)/,groute_pre.tcl groute_capacity.tcl \
-	    groute_post.tcl column_gather.tcl geometry.tcl), $(call top_settings,Final report))
+	    groute_post.tcl column_gather.tcl geometry.tcl), $(call top_settings,Detailed route))
 
-$(TOP_STAMPS)/top-grt.done: $(TOP_STAMPS)/top-route.sha
+$(TOP_STAMPS)/top-grt.done: $(TOP_STAMPS)/top-grt.sha
 	$(TOP_ORFS) do-5_1_grt
 	@touch $@
 
-$(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-grt.done
+$(TOP_STAMPS)/top-route.sha: $(TOP_STAMPS)/top-grt.done flow-always
+	$(call write_manifest,$(TOP_STAMPS)/top-grt.sha, $(call top_settings,Final report))
+
+$(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.sha
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	-@grep 'Number of violations' $(TOP_LOGS)/5_2_route.log | tail -1
 	@touch $@

@@ -156,9 +156,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export ENABLE_RESISTANCE_AWARE = 1
 
 # Detailed route
-# The router runs its passes until the top is clean or they end. While the global route
-# overflowed, the first route of the top was bounded to one pass, which took 80 minutes on
-# nine threads and left 30,404 violations at 3,415 overflow units (run top-21-route).
+# The router's passes are bounded to 36 (passes 0 to 35). On the global route of run
+# top-27-present (531 overflow units) the router reached 8 violations in its pass 35, after
+# 2 hours 38 minutes on ten threads, and ended none of them in the 18 passes after it, of
+# which the stubborn-tile passes took up to 37 minutes each; twice the same. The ECO routes
+# the nets of the violations that the route leaves again (flow/common/eco.tcl). While the
+# global route overflowed by thousands of units, the first route of the top was bounded to
+# one pass, which took 80 minutes on nine threads and left 30,404 violations at 3,415
+# overflow units (run top-21-route).
+export DETAILED_ROUTE_END_ITERATION = 36
 
 # Final report
 # Parasitics are read at each corner, and the routed top gets its figures and pictures.
