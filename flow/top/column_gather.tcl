@@ -80,6 +80,87 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
 }
 
+# Put the repeaters of the up links of slices 2 to 4 into their link channels
+# The resizer puts the repeaters of an up link on its way from the slice's link buffer to the
+# column, over the slices, and the pull below would put each at the nearest row. In run
+# top-27-present 282 repeaters of the links of slices 2 and 3 gathered so at the foot of the
+# channel between slices 3 and 4 (x 195 to 225 um, y 279 to 305 um), and the route stage's
+# first global route overflowed by 537 units, 368 of them there. With those repeaters moved
+# up into their own link channels the same route overflowed by 221 units
+# (scripts/trials/top_grt_spread_link_repeaters.tcl). So each buffer outside the rows that
+# follows a link buffer in a link channel (linkbuf_N_up*) through buffers alone goes to that
+# channel, stacked two to a row from 10 um above its foot, in the order of its link buffer's
+# height. The legalizer then spreads the stack.
+set link_regions [lmap region [geometry::link_regions] {lmap value $region {ord::microns_to_dbu $value}}]
+set stacks [dict create]
+foreach link [$block getInsts] {
+    if {![string match linkbuf_*_up* [$link getName]]} {
+        continue
+    }
+    lassign [$link getLocation] link_x link_y
+    set channel {}
+    foreach region $link_regions {
+        lassign $region left bottom right top
+        if {$link_x >= $left && $link_x < $right && $link_y >= $bottom && $link_y < $top} {
+            set channel $region
+            break
+        }
+    }
+    if {$channel eq {}} {
+        continue
+    }
+    set frontier [list $link]
+    set seen [dict create]
+    while {$frontier ne {}} {
+        set next {}
+        foreach driver $frontier {
+            foreach iterm [$driver getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach sink [[$iterm getNet] getITerms] {
+                    set inst [$sink getInst]
+                    set master [$inst getMaster]
+                    if {$inst eq $driver || [dict exists $seen [$inst getName]] || [$master isBlock]
+                        || ![string match BUF* [$master getName]]} {
+                        continue
+                    }
+                    dict set seen [$inst getName] 1
+                    lappend next $inst
+                    lassign [$inst getLocation] x y
+                    if {![$inst isFixed] && [$inst isPlaced] && [lindex [nearest_in_regions $x $y \
+                            [$master getWidth] [$master getHeight] $regions] 2] > 0} {
+                        dict lappend stacks $channel [list $link_y $inst]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set stacked 0
+dict for {channel items} $stacks {
+    lassign $channel left bottom right top
+    set middle [expr {($left + $right) / 2}]
+    set offset [ord::microns_to_dbu 1.0]
+    set y [expr {$bottom + [ord::microns_to_dbu 10.0]}]
+    set count 0
+    foreach item [lsort -integer -index 0 $items] {
+        set inst [lindex $item 1]
+        if {$y + $row_height > $top} {
+            error "the link channel at x [ord::dbu_to_microns $left] um holds no more repeaters"
+        }
+        $inst setLocation [expr {$count % 2 == 0 ? $middle - $offset : $middle + $offset}] $y
+        incr count
+        if {$count % 2 == 0} {
+            set y [expr {$y + $row_height}]
+        }
+    }
+    incr stacked $count
+}
+puts "Put $stacked up-link repeaters into [dict size $stacks] link channels"
+
 # Pull outside cells into the rows
 # Each cell outside the rows goes to the nearest point of the column or a notch channel.
 # The resizer puts repeaters for the long slice nets over the slices, where there are no
