@@ -131,8 +131,8 @@ leave those nets to the ECO's route of the nets with violations. The
 second was not tried; the ECO sends what its frozen route leaves to the
 clean route, which would take as long as this route.
 
-Overflow trial
---------------
+Overflow trials
+---------------
 
 A global route of the tree's database without the M7 pair in the channel
 between slices 3 and 4 (``scripts/trials/top_grt_without_pair.tcl``:
@@ -142,8 +142,59 @@ against the stage's 537 at its first route. The hot spot stays where it
 was: 362 of the 505 units lie in gcells at x 200 to 220 um and y 290 to
 300 um, 265 of them vertical, at the foot of the channel between slices 3
 and 4 where it meets the channel between the two rows of slices. The pair
-therefore accounts for about 32 units, and the cause of the rise from run
-top-26-column is still not known.
+therefore accounts for about 32 units.
+
+The nets through that spot were then read from the guides of
+``5_1_grt.odb`` (a scratch OpenROAD script, not kept). Of the nets with a
+guide at x 200 to 220 um, y 289 to 300 um, 268 run from a link buffer
+(``linkbuf_N_up_data_*``) to a long-wire repeater, and 408 from one such
+repeater (``wireN``, BUFx16f and BUFx12f) to the next. In the box x 195 to
+225 um, y 279 to 305 um lie 291 of these repeaters, 146 on the up links of
+slice 2, 136 on those of slice 3 and 9 on slice 4's, found by following
+each back to its link buffer (``scripts/trials/top_hot_spot_cells.tcl``). The
+resizer puts the repeaters of a link on its way over the slices, and
+``column_gather.tcl`` pulls each to the nearest row: for the links of
+slices 2 and 3 that is the foot of the channel between slices 3 and 4 and
+the column's corner beside it, since the channel between the two rows of
+slices has no rows west of the column.
+
+Two more global routes of the tree's database, each as the stage's first
+route (four threads), test this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow
+     - in the 20 um square at x 200, y 280 um
+     - pins over the slew limit at SS
+   * - none (the stage's first route)
+     - 537
+     - 368 (trial without the pair)
+     - not read at the first route
+   * - ``top_grt_without_link_repeaters.tcl``: the 1,479 repeaters after
+       the link buffers of slices 2 and 3 removed, their loads joined to
+       the repeater's input net
+     - 332
+     - none
+     - 2,090, up to 2.5 ns on the flit packer's and response merge's
+       capture registers
+   * - ``top_grt_spread_link_repeaters.tcl``: the 282 of them in the box
+       moved into their own link channel, stacked two to a row from 10 um
+       above its foot, and legalized
+     - 221
+     - 15 vertical
+     - 404, up to 922.8 ps (at ``scan_out[25]``'s port buffer) and
+       675.1 ps at a capture register
+
+The first trial shows that the repeaters, not the up-link wires, fill the
+spot; the links need their repeaters. The second is the change that
+``column_gather.tcl`` now makes for every up link whose buffer lies in a
+link channel, before the pull into the rows (commit 2ef3398); run
+top-28-spread builds it from the placement on. Slew and setup of the
+second trial were read on its estimated wires without the stage's repairs,
+which the route stage makes; its setup report did not run (a wrong
+keyword ended the script after the slew report).
 
 Port registers at global route
 ------------------------------
