@@ -188,10 +188,12 @@ route (four threads), test this:
        675.1 ps at a capture register
 
 The first trial shows that the repeaters, not the up-link wires, fill the
-spot; the links need their repeaters. The second is the change that
-``column_gather.tcl`` now makes for every up link whose buffer lies in a
-link channel, before the pull into the rows (commit 2ef3398); run
-top-28-spread builds it from the placement on. Slew and setup of the
+spot; the links need their repeaters. The second moved only the repeaters
+that the pull had already gathered in the box, after the tree. Made in the
+flow for every up-link repeater outside the rows from the placement on, it
+stacked 789 repeaters into five link channels and the first global route
+overflowed by 746 units, the hot spot moved to the channel between slices
+2 and 3 (run top-28-spread), so the flow keeps the nearest-row pull. Slew and setup of the
 second trial were read on its estimated wires without the stage's repairs,
 which the route stage makes; its setup report did not run (a wrong
 keyword ended the script after the slew report).
