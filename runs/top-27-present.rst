@@ -121,7 +121,22 @@ pass the router's stubborn-tile passes took about 25 minutes each, against
 in its 54th pass of at most 64, still at 8 violations, and the session's
 landing stops it again without a database.
 
-At this overflow the route stage needs more than the five to six hours
+A third session bounded the router to 36 passes
+(``DETAILED_ROUTE_END_ITERATION = 36`` in the top's settings, commit
+14104ee; the global route's manifest was split from the detailed route's
+so that the global route of this run stands) and ran it again from the
+same global route on ten threads. It repeated the passes of the first two
+exactly, 29,137 violations after pass 0 and 8 from pass 35, and ended
+after 2 hours 38 minutes (36.8 GB at its peak) with 8 violations in
+``5_route_drc.rpt``, all at slice 4's southwest corner (x 209.2 to
+213.1 um, y 289.2 to 290.6 um), where the links of slice 4 leave its
+edge: two M3 spacings to VDD, three M3 shorts and one M2 short among link
+nets, and two M7 shorts. The antenna check found no violation, and fill
+cells followed. This is the first routed database of the top on the
+present RTL.
+
+Before that bound, the record read:
+at this overflow the route stage needs more than the five to six hours
 that a session can give it, so the top cannot reach its ECO and sign-off
 in one session as it stands. Two ways are open for the next run: cut the
 overflow at the foot of the channel between slices 3 and 4 first (see

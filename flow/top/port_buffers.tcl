@@ -98,3 +98,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers: $checked signal ports checked, $unread unread inputs and $constant tied outputs left\
     alone, $added buffered here: $buffered"
+
+# Give each buffered port's net the port's name, so that the netlist joins no inner net to it
+source [file join [file dirname [info script]] port_net_names.tcl]
