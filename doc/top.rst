@@ -847,13 +847,23 @@ inputs change:
        netlist, SPEF, SDC and GDS
      - ``views.tcl``
 
-The detailed route runs its passes until the top is clean. On the wider
-column it started from 207 overflow units, left 28,010 violations after
-its first pass (22 minutes on twelve threads) and none after the
-seventeenth, in 77 minutes and at 37.7 GB (run top-26-column).
-``make top-eco`` then repairs the routed top with the resizer and routes
-the nets it touches with the rest frozen. Its first run stopped at 10
-violations of the frozen route and was not used.
+The detailed route runs at most 36 passes. On the present RTL it started
+from 531 overflow units, reached 8 violations in its pass 35 after 2 hours
+38 minutes on ten threads (36.8 GB), and ended there; unbounded, it kept
+the same 8 for 19 more passes (run top-27-present). The detailed route's
+settings have a manifest of their own, so that a change to them keeps the
+global route. ``make top-eco`` then repairs the routed top with the
+resizer and routes the nets that it touches, and those of the route's
+violations, with the rest frozen; its frozen route needs about 29 GB. On
+the earlier RTL its first run stopped at 10 violations of the frozen
+route, and on the present RTL the out-of-memory killer stopped it in its
+frozen route's second pass, beside a sign-off run (runs top-26-column and
+top-27-present).
+
+``port_buffers.tcl``, after the placement's repair, buffers each signal
+port that meets logic with no buffer and keeps the port's name on the
+port's net (``port_net_names.tcl``); the net behind the buffer is
+``port_inner_NAME``.
 
 ``make top-groute`` is the trial global route of the placed top, with the
 congestion map and the wiring table of the column's edges. It does not

@@ -1,6 +1,7 @@
 # Port net names on a routed top built before flow/top/port_net_names.tcl was sourced by
-# port_buffers.tcl (run top-27-present, from commit 14104ee): the route stage's database
-# ECO_NAMES_ODB is read, its port nets are named after their ports, and it is written back.
+# port_buffers.tcl (run top-27-present, whose placement ran port_buffers.tcl as it stood
+# before commit 43174d1): the route stage's database ECO_NAMES_ODB is read, its port nets
+# are named after their ports, and it is written back.
 # The final stage then writes the netlist and parasitics from it. Run with
 #   ECO_NAMES_ODB=build/flow_top/results/asap7/rau_top/base/5_route.odb \
 #     openroad -exit -no_init scripts/eco/top_port_net_names.tcl
