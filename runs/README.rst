@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record in this folder.
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 level, written by ``signoff run --record`` (run slice-17-repairs for the
-slice). The table
+slice, run top-27-present for the top). The table
 gives the figures of each. Slack is the worst setup slack at the SS corner
 with 5% derate and 30 ps uncertainty, TNS its total, hold the worst hold
 slack at FF, and overflow the global router's.
@@ -464,10 +464,19 @@ slack at FF, and overflow the global router's.
      - 49,371 cells after synthesis, 8,994.2 um2 of cells (sign-off)
    * - top-27-present
      - top
-     - present RTL and window match, port buffers, slew repair on the fresh route, channel M7 pair; on views of the routed slice of slice-17-repairs, to detailed route (stopped by a session's end at 8 violations after 44 passes, run again from the same global route and stopped at landing in its 54th pass, still at 8); trial global route without the M7 pair: 505 overflow units
-     - -0.5 after the tree, -28.1 at global route
-     - -0.0 after the tree, -0.2 at global route
-     - -17.1 after the tree, -3.9 at global route
-     - 537 first route, 531 at the end of the route stage
-     - 29,137 after the detailed route's first pass, 8 from its 40th on in the second attempt
+     - present RTL and window match, port buffers, slew repair on the fresh route, channel M7 pair; on views of the routed slice of slice-17-repairs; detailed route bounded to 36 passes (twice stopped by a session's end before, unbounded), final and GDS on the final slice's views with the port nets renamed, full sign-off (SIGNOFF FAIL, 23 checks pass; routing, lvs, slack, electrical, clocks and ir fail); ECO stopped by the out-of-memory killer; overflow trials without and with moved up-link repeaters
+     - -0.5 after the tree, -28.1 at global route, -70.6 final
+     - -0.0 after the tree, -0.2 at global route, -2.4 final
+     - -17.1 after the tree, -3.9 at global route, -4.4 final
+     - 537 first route, 531 at the end of the route stage; trials 332 and 221
+     - 8 router violations after 36 passes, found by sign-off's routing check
      - 217,433 um2 design area at global route
+   * - top-28-spread
+     - top
+     - every up-link repeater outside the rows stacked in its link channel from the placement on; stopped at the route stage's repair after its first global route
+     - -40.7 after placement, -183.4 after the tree
+     - -0.25 after placement, -1.3 after the tree
+     - -65.1 after the tree
+     - 746 first route
+     - none run
+     - 45,232 cells at synthesis

@@ -135,16 +135,10 @@ nets, and two M7 shorts. The antenna check found no violation, and fill
 cells followed. This is the first routed database of the top on the
 present RTL.
 
-Before that bound, the record read:
-at this overflow the route stage needs more than the five to six hours
-that a session can give it, so the top cannot reach its ECO and sign-off
-in one session as it stands. Two ways are open for the next run: cut the
-overflow at the foot of the channel between slices 3 and 4 first (see
-below), or end the detailed route after about 40 passes
-(``DETAILED_ROUTE_END_ITERATION``), where it reached 8 violations, and
-leave those nets to the ECO's route of the nets with violations. The
-second was not tried; the ECO sends what its frozen route leaves to the
-clean route, which would take as long as this route.
+The two unbounded routes had shown that at this overflow the route stage
+takes more than the five to six hours that a session can give it, which
+is why the bound was set where the router had reached its last 8
+violations.
 
 Overflow trials
 ---------------
@@ -224,15 +218,117 @@ SS and 385.4 ps at FF, and the 5,406 registers on port paths lie within
 global-routed top, not sign-off's clocks check, which judges the routed
 top with extracted parasitics at three corners.
 
+Final, GDS and port net names
+-----------------------------
+
+The final stage and the GDS were run on the route stage's database, with
+the final slice's views (``SLICE_VIEW_DIR`` on a copy of the LEF and
+Liberty of run slice-17-repairs, since the views that this run was built
+on differ from them by up to 120.8 ps at SS and 29.6 ps at FF on
+``up_data[183]``'s clock-to-output), four threads, without the ECO::
+
+    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/top/config.mk WORK_HOME=$PWD/build/flow_top NUM_CORES=4 \
+        ASAP7_USE_VT="RVT LVT SLVT" TOP_SLICE_VIEWS=hardened SLICE_VIEW_DIR=... do-finish do-gds
+
+A first sign-off run on that final found the netlist wrong at the 34
+buffered ports: ``port_buffers.tcl`` had moved each port onto a new net
+and left the port's name on the net behind the buffer, which the written
+Verilog then joins to the port. Sign-off's structure check read 32
+combinational loops through ``scan_out[39:8]``, the inputs of the
+``scan_en`` and ``test_mode`` buffers on no net and 34 nets with two
+drivers, and its rtl and equiv checks the same loops. ``port_buffers.tcl``
+now ends by giving each port's net its port's name
+(``flow/top/port_net_names.tcl``, commit 43174d1), and
+``scripts/eco/top_port_net_names.tcl`` renamed the 34 nets on this run's
+``5_route.odb``; connections and wires are unchanged. That first run was
+stopped, and the final stage and the GDS were run again on the renamed
+database. From ``top_final.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final top, route stage's database
+   * - worst setup at SS
+     - -70.6 ps, 172 endpoints, TNS -2.3 ns (``u_slice7/dn_data[4]``,
+       the window match's ``slot_hit``, the snoop queue's ``line_slice``)
+   * - worst hold at FF / SS
+     - -4.4 ps / -14.3 ps, 27 endpoints
+   * - slew violations
+     - 539
+   * - router violations, antenna violations
+     - 8, 0
+   * - slice clock pins at SS / FF
+     - 317.8 to 369.3 ps / 199.4 to 275.3 ps
+   * - top registers' clock arrival at SS
+     - 615.5 to 687.0 ps, mean 652.5 ps; slice-facing registers up to
+       -73.3 ps from the slice registers (-91.3 ps at FF)
+
+.. figure:: top-27-final.png
+
+   The final top (``make top-picture`` on ``6_final.odb``).
+
+ECO
+---
+
+The ECO (``flow/common/eco.tcl``, ``ECO_MODE = full``, final slice
+views, eight threads) was run on a copy of the route stage's database
+beside the final stage. On its own extraction it read setup -70.6 ps at SS
+(174 endpoints, TNS -2.37 ns), hold -10.0 ps at SS and -11.6 ps at FF, 539
+pins over the slew limit and 13 nets with route violations. The resizer
+made or resized 471 cells, and the frozen route of the 1,173 touched nets
+left 4,637 violations after its first pass (14 minutes, 28.4 GB). In its
+second pass, at 4,397, the kernel's out-of-memory killer stopped it when
+the second sign-off run started beside it (28.7 GB resident). It was not
+run again before the landing.
+
+Sign-off
+--------
+
+``signoff run signoff/rau_top.toml -j 6 --record --out build/signoff/top-27``
+on the final with the renamed port nets, about 2 hours on six jobs,
+ended **SIGNOFF FAIL**: 23 checks passed, and routing, ir, lvs, slack,
+clocks and electrical failed (frozen, antenna, rebuilt, faults and record
+not applicable). Its figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - lock, size, placement, structure, design, grid, crossings,
+       coverage, equiv, rtl, bench, macros, parasitics, corners, gatesim,
+       power, exceptions, constrained, sdc, mutants, drc, levels, goals
+     - pass; drc on 766 of the die's 3,828 windows, with 273,208 markers
+       in 20 rules that the check does not judge; mutants with the two
+       survivors that ``make check-slice-gates-case`` catches
+   * - routing
+     - fail: the route's 8 violations (2 M7 shorts, 4 M2 and M3 shorts, 2
+       M3 spacings)
+   * - lvs
+     - fail: 5 shorts among slice 4's up-link nets, the same violations;
+       rau_slice traced to its pins
+   * - slack
+     - fail: setup -70.6 ps at SS (174 endpoints, TNS -2.37 ns); hold
+       -10.1 ps at SS from ``host_wb_data[79]``, -4.4 ps at FF to slice
+       5's ``up_credit[3]``; shift mode: -478.8 ps from ``scan_en`` to
+       ``scan_out[20]`` (11 outputs), where ``scan_en`` passes a chain of
+       about 60 load-slew buffers (2.8 ns) to the slice chains' AND gates,
+       and -35.9 ps to ``u_slice2/scan_en``
+   * - electrical
+     - fail: 539 pins over the slew limit at SS, 128 at TT, 67 at FF,
+       worst 977 ps at ``port_buffer_scan_out_20_/A``
+   * - clocks
+     - fail: one register clock pin at 84.3 ps slew at TT (60 ps)
+   * - ir
+     - fail: 4.05% on VSS and 3.26% on VDD against 1.6%, at the slice
+       clock buffers ``clkslice5_2`` and ``clkslice7_2`` at x 345.6 um,
+       y 5.4 um, by the column's south edge
+
 Not run
 -------
 
-The ECO, the final stage, the GDS, the hand-off views and any sign-off
-check of a laid-out top were not reached in this run. A script waited for
-the route to end, to run the ECO and the final stage with the final
-slice's views (``SLICE_VIEW_DIR`` on a copy of its LEF and Liberty, since
-the views of this run differ from them by up to 120.8 ps at SS and 29.6 ps
-at FF on ``up_data[183]``'s clock-to-output), then sign-off's layout and
-timing groups. The top's early sign-off on this run's synthesis netlist
-(``--early``, run early-top-27) passed lock, exceptions, constrained and
-sdc.
+The ECO to its end, its clean route, the hand-off views
+(``make top-handoff``) and the project's own checks on the routed top.
+The top's early sign-off on this run's synthesis netlist (``--early``, run
+early-top-27) passed lock, exceptions, constrained and sdc.

@@ -17,17 +17,19 @@ line when it arrived. A miss no longer loses cycles to the slice's send
 path, to its own slice's write at the flit packer or to younger requests
 of other slices. On that RTL the slice gave SIGNOFF PASS with 27 checks
 (run slice-17-repairs: setup +5.9 ps at SS, hold +5.5 ps at FF, IR drop
-0.54%, power 17.85 mW). The top is being laid out again on the present
-RTL (run top-27-present, on a window match that keeps the configuration
-write off its compares): after the tree it missed setup by 0.5 ps at SS
-and hold by 17.1 ps at FF, and its route stage's global route ended at
--28.1 ps, hold -3.9 ps at FF and 531 overflow units, 487 of them at the
-column's northwest top. Its detailed route went from 29,137 violations
-after the first pass to 8 after the 40th, in 2 hours 44 minutes on ten
-threads, and was still at 8 in its 54th pass, 5 hours 17 minutes in, when
-the session landed: at this overflow the route needs more than a session,
-and the top has no routed database and no sign-off verdict
-(runs/top-27-present.rst).
+0.54%, power 17.85 mW). The top is laid out on the present RTL
+(run top-27-present), not signed off. Its detailed route, bounded to 36
+passes, ends with 8 violations at slice 4's southwest corner; the final
+top of the route stage's database, without the ECO, misses setup by
+70.6 ps at SS (172 endpoints) and hold by 4.4 ps at FF, has 539 pins over
+the slew limit and 3.3 to 4.1% static IR drop against 1.6%, and sign-off
+on it ends SIGNOFF FAIL: 23 checks pass and routing, LVS (the
+route's shorts), slack, electrical, clocks and IR drop fail. The ECO that repairs timing and routes the
+violating nets again was stopped by the out-of-memory killer in its
+frozen route. The global route's overflow (531 units) comes from the up
+links' repeaters, which the pull into the nearest row gathers at the foot
+of the channel between slices 3 and 4 (runs/top-27-present.rst,
+runs/top-28-spread.rst).
 `signoff/pending` lists every miss with its figure.
 
 ![Final slice](runs/slice-17-final.png)
@@ -47,16 +49,16 @@ and the top has no routed database and no sign-off verdict
 | slice setup slack at placement, SS, 5% derate | at least -50 ps for the trial | -135 ps register to register | runs/slice-07-place |
 | slice setup slack after the clock tree, SS | 0 | present RTL: -45.0 ps after the tree, -19.0 ps at global route, -19.1 ps routed; after the ECO (15 threshold swaps, 31 hold delay cells), its clean route and a setup pass of 10 swaps +5.9 ps in sign-off, hold at FF +5.5 ps | runs/slice-17-repairs |
 | slice clock insertion delay, SS | 180 ps (plan) | 354.0 ps in sign-off of the final slice (skew 60.3 ps, clock slew 39.3 ps); 393.7 ps mean at global route | runs/slice-17-repairs |
-| top setup slack, SS | 0 | present RTL: -0.5 ps after the tree (2 endpoints) and -28.1 ps at the route stage's global route (24 endpoints, the writeback slice hash and the window match); no routed top yet. Earlier RTL: final top -111.5 ps at the window match's input paths | runs/top-27-present, runs/top-26-column |
+| top setup slack, SS | 0 | present RTL: -0.5 ps after the tree (2 endpoints), -28.1 ps at the route stage's global route, -70.6 ps in sign-off of the final top without the ECO (174 endpoints, slice 7's down link, the window match, the snoop queue's slice hash); shift mode -478.8 ps from `scan_en` to `scan_out[20]`. Earlier RTL: final top -111.5 ps at the window match's input paths | runs/top-27-present, runs/top-26-column |
 | top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 320.6 to 365.5 ps after the tree on the rebuilt slice's views (200.2 to 231.2 ps at FF), slice-facing registers up to 51.8 ps off at SS and 72.3 ps at FF; 302.0 to 347.0 ps at global route with resistance-aware layers | runs/top-25-links |
-| top hold, FF | 0 (10 ps margin in repair) | present RTL: -17.1 ps after the tree (503 hold buffers), -3.9 ps at FF and -12.6 ps at SS at global route against the reference register taken after the tree. Earlier RTL: final top -50.8 ps (40 endpoints) without the ECO | runs/top-27-present, runs/top-26-column |
+| top hold, FF | 0 (10 ps margin in repair) | present RTL: -17.1 ps after the tree (503 hold buffers); in sign-off of the final top without the ECO -4.4 ps at FF (6 endpoints) and -10.1 ps at SS (10, host writeback inputs). Earlier RTL: final top -50.8 ps (40 endpoints) without the ECO | runs/top-27-present, runs/top-26-column |
 | scan chains | 4 a slice, 8 in the top, balanced within 10% | slice 2,580 to 2,581 flops a chain, shift simulation passes on the final netlist | `make slice-check`, `make scan-shift-slice SCAN_STAGE=6_final`, runs/slice-13-route |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 100% (30 of 30) and 95% (19 of 20) in control; top 93% (28 of 30) and 100% in control. The three survivors (two slice clock gate enables in the top, the slice's table load) are caught by `make check-slice-gates`, which sign-off does not count | signoff mutants, run func-slice-20 on commit 3f1cb67 and run func-top-21 on the window match's present form |
 | RTL lines and branches covered | at least 90% | 100% at both levels (slice 583 lines, 369 branches; top 1,034 and 578) | signoff coverage, runs func-slice-20 and func-top-21 |
 | SLVT share | at most 35% | slice 1.1% after global route (652 of 61,013 cells), 0% placed at both levels | runs/slice-13-route; `make check-threshold`, placed databases of 2f3269a |
 | idle and two-slice power | at most 15% and 40% of full load | 12.2% and 34.6% on the globally routed slice, 9.3% and 32.3% after leakage recovery (estimates, placement views with ideal clocks) | `make check-power-ratio`, runs/slice-10-leakage |
 | static IR drop at 1.25 times full load | 3% per rail, shared 1% slice and 2% top | slice 1.28% (VSS) on the globally routed slice, over its share, top 1.04% (estimates, with no drop read at no load); signoff's own drop on the routed slice at full load was 3.51% (VSS) against 0.8% at the wait list's SRAM in run slice-12-route and is 0.50% (VSS) and 0.48% (VDD) in run slice-13-route | `make check-ir-margin`, doc/own_checks.rst, runs/checks-01-ir-offset, runs/slice-12-route, runs/slice-13-route |
-| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-17-repairs); top: not yet routed on the present RTL (run top-27-present); on the earlier RTL 0 detailed route violations and a GDS (run top-26-column) | runs/slice-17-repairs, `signoff run` slice-17 |
+| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-17-repairs); top: routed on the present RTL with 8 router violations, which sign-off's routing check finds and its LVS reads as 5 shorts; GDS written, hand-off views not (run top-27-present); on the earlier RTL 0 detailed route violations and a GDS (run top-26-column) | runs/slice-17-repairs, `signoff run` slice-17 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS in run slice-17-repairs on the present RTL: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +5.9 ps at SS, hold +5.5 ps at FF, clock slew 39.3 ps, IR drop 0.54%, power 17.85 mW); on the earlier RTL SIGNOFF PASS in run slice-16-clean | runs/slice-17-repairs, runs/slice-16-clean, `signoff run` slice-17 |
 
 Figures from runs on placeholder slice views, on placement parasitics or
@@ -75,6 +77,8 @@ bench with `--only lock,design,bench,mutants,coverage` (doc/verification.rst).
 | `constraints/` | SDC for each level and mode |
 | `flow/` | synthesis, scan, floorplan, macro and pin placement, power grid, placement, clock tree and routing scripts on OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks, the scan shift simulation and the floorplan check |
+| `scripts/trials/` | trial scripts named in run records, run by hand on a run's database, outside the flow and CI |
+| `scripts/eco/` | ECO scripts for a database built before the flow took their change: `top_port_net_names.tcl` renames the 34 buffered port nets of run top-27-present, whose placement ran `port_buffers.tcl` as it stood before commit 43174d1; from that commit on the placement gives them their names |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items |
 | `doc/` | the specification, interface, design review, sizing, verification plan and models |
 | `runs/` | run records with report excerpts and layout pictures |
@@ -121,12 +125,17 @@ Each stage is redone when the content of its inputs changes.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top must be laid out again on the present RTL and signed off
-  (run top-27-present stood in its detailed route at 8 violations;
-  the overflow it started from, 531 units mostly at the column's
-  northwest top, is three times top-26-column's and has no cause found;
-  without the new M7 pair in the channel between slices 3 and 4 a trial
-  global route gave 505). The slice is signed off on it (run
+- The top must be closed and signed off on the present RTL. Run
+  top-27-present is routed with 8 router violations at slice 4's
+  southwest corner and its final top, without the ECO, fails sign-off
+  (setup -70.6 ps, hold -4.4 ps at FF, slew, static IR drop 4.1% at the
+  slice clock buffers by the column's south edge, one clock pin at
+  84.3 ps slew at TT, the 8 violations; runs/top-27-present.rst). Next
+  steps: the ECO with room to run (it needs about 29 GB beside nothing
+  else), or a run whose up-link repeaters do not gather at the foot of
+  the channel between slices 3 and 4 (the first try, run top-28-spread,
+  moved the overflow rather than removing it), and a scan enable tree that
+  is not a chain of about 60 buffers. The slice is signed off on it (run
   slice-17-repairs), its margins thin: setup +5.9 ps at SS and hold +5.5 ps
   at FF, and sign-off's notes on closing report hold inside a block 4 to
   6 ps worse in flat timing than alone.
