@@ -114,7 +114,8 @@ $(FLOW_STAMPS)/slice-route.done: $(FLOW_STAMPS)/slice-route.sha $(FLOW_STAMPS)/s
 
 # Timing ECO on the routed database, from 5_3_fillcell.odb to 5_route.odb, then the clean
 # route of eco_clean.tcl when the ECO's corner check left findings, and threshold swaps
-# alone for any setup that the routes lost, which keep every wire.
+# alone for any setup that the routes lost and for drivers of pins over their slew limit,
+# which keep every wire.
 # Its settings follow the final report's in config.mk, so that they leave the route's alone.
 $(FLOW_STAMPS)/slice-eco.sha: $(FLOW_STAMPS)/slice-route.sha flow-always
 	$(call write_manifest,$< $(ECO_TCL) $(ECO_ROUTE_TCL) $(FOLD_TIES),$(call slice_settings,GDS))
@@ -125,7 +126,7 @@ $(FLOW_STAMPS)/slice-eco.done: $(FLOW_STAMPS)/slice-eco.sha $(FLOW_STAMPS)/slice
 	    $(SLICE_ORFS_ROUTED) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_5_eco_clean
 	cp $(SLICE_REPORTS)/eco.txt $(SLICE_REPORTS)/eco_route.txt
 	ECO_INPUT=5_route.odb ECO_SDC=5_route.sdc \
-	    $(SLICE_ORFS_ROUTED) ECO_STEPS=setup run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_6_eco_setup
+	    $(SLICE_ORFS_ROUTED) ECO_STEPS="setup slew" run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_6_eco_setup
 	mv $(SLICE_REPORTS)/eco.txt $(SLICE_REPORTS)/eco_setup.txt
 	cat $(SLICE_REPORTS)/eco_route.txt $(SLICE_REPORTS)/eco_setup.txt > $(SLICE_REPORTS)/eco.txt
 	@cat $(SLICE_REPORTS)/eco.txt

@@ -181,6 +181,29 @@ proc put_slew_figures {report stage} {
     puts $report $line
 }
 
+# The pins over their slew limit at SS, from the slew check's list of violators.
+# A line of that list that ends in VIOLATED and does not start with a pin stops the ECO.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![regexp {\(VIOLATED\)\s*$} $line]} {
+            continue
+        }
+        regexp {^\s*(\S+)} $line -> name
+        if {[get_pins -quiet $name] eq ""} {
+            error "slew check line names no pin: $line"
+        }
+        lappend pins $name
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "the slew check lists [llength $pins] pins and counts [sta::max_slew_violation_count]"
+    }
+    return $pins
+}
+
 # Print the figures to the log and the report
 proc put_figures {report stage figures} {
     foreach figure $figures {
@@ -317,8 +340,11 @@ if {[file exists $route_report]} {
 puts "[llength $route_nets] nets with violations in $route_report"
 puts $report "nets with route violations in the input [llength $route_nets]"
 
-# Copy a database that meets timing and has no route violation unchanged
-if {$failing == 0 && $route_nets eq {}} {
+# Copy a database that meets timing, has no route violation and, where the steps repair slew,
+# no pin over its slew limit unchanged
+set eco_steps [expr {[env_var_exists_and_non_empty ECO_STEPS] ? $::env(ECO_STEPS) : "setup slew hold ties clocks"}]
+set slew_failing [expr {"slew" in $eco_steps ? [sta::max_slew_violation_count] : 0}]
+if {$failing == 0 && $route_nets eq {} && $slew_failing == 0} {
     puts "No timing violation, so $input is copied to $output unchanged"
     puts $report "no timing violation, database copied unchanged"
     close $report
@@ -440,7 +466,6 @@ proc faster_master {name} {
 log_cmd global_route -start_incremental
 puts "Nets with wires after starting the incremental global route: [count_wired $block]"
 set scan_enable [get_ports -quiet scan_en]
-set eco_steps [expr {[env_var_exists_and_non_empty ECO_STEPS] ? $::env(ECO_STEPS) : "setup hold ties clocks"}]
 
 # Edits of the design's own (ECO_EDIT_TCL) are made in the full mode alone, after its setup
 # repair (below)
@@ -610,6 +635,88 @@ if {$eco_mode eq "full"} {
             puts $report "  short $endpoint"
         }
         puts "Nets with wires after the swaps: [count_wired $block]"
+    }
+
+    # Swap the driver of every pin over its slew limit at SS to its faster threshold twin,
+    # which keeps every wire. The setup swaps do not look at slew, and the clean route of run
+    # slice-18-rebuild left 13 pins up to 4.9 ps over the 320 ps limit. Clock nets, flops and
+    # the HB hold cells are left alone. A swap is taken back when an endpoint in its fan-out
+    # then misses hold at any corner, and its pins are listed as left.
+    if {"slew" in $eco_steps} {
+        set slew_swaps [dict create]
+        set slew_left {}
+        for {set round 1} {$round <= 4} {incr round} {
+            set violators [slew_violators]
+            set swapped_now 0
+            foreach pin_name $violators {
+                set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                    if {$pin_name ni $slew_left} {
+                        lappend slew_left $pin_name
+                    }
+                    continue
+                }
+                set driver ""
+                foreach net_iterm [$net getITerms] {
+                    if {[$net_iterm isOutputSignal]} {
+                        set driver [$net_iterm getInst]
+                    }
+                }
+                set twin ""
+                if {$driver ne ""} {
+                    set master_name [[$driver getMaster] getName]
+                    if {![[$driver getMaster] isSequential] && ![string match HB* $master_name]} {
+                        set twin [faster_master $master_name]
+                    }
+                }
+                if {$twin eq ""} {
+                    if {$pin_name ni $slew_left} {
+                        lappend slew_left $pin_name
+                    }
+                    continue
+                }
+                if {![dict exists $slew_swaps [$driver getName]]} {
+                    dict set slew_swaps [$driver getName] $master_name
+                }
+                $driver swapMaster $twin
+                incr swapped_now
+            }
+            puts "Slew round $round: [llength $violators] pins over their limit, $swapped_now drivers swapped"
+            if {$swapped_now == 0} {
+                break
+            }
+        }
+        set slew_restored 0
+        foreach corner $::env(CORNERS) {
+            set endpoints {}
+            foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                                  -group_path_count 100000 -endpoint_path_count 1] {
+                lappend endpoints [get_property $path_end endpoint]
+            }
+            if {$endpoints eq {}} {
+                continue
+            }
+            foreach cell [get_fanin -to $endpoints -flat -only_cells] {
+                set inst [sta::sta_to_db_inst $cell]
+                if {$inst ne "NULL" && $inst ne "" && [dict exists $slew_swaps [$inst getName]]} {
+                    $inst swapMaster [[ord::get_db] findMaster [dict get $slew_swaps [$inst getName]]]
+                    dict unset slew_swaps [$inst getName]
+                    incr slew_restored
+                }
+            }
+        }
+        set slew_after [slew_violators]
+        puts "Slew: [dict size $slew_swaps] drivers swapped to a faster twin, $slew_restored taken back for hold,\
+            [llength $slew_after] pins left over their limit"
+        puts $report "slew swaps [dict size $slew_swaps], taken back for hold $slew_restored,\
+            pins left over the slew limit [llength $slew_after]"
+        dict for {name before} $slew_swaps {
+            puts $report "  slew swap $name $before [[[$block findInst $name] getMaster] getName]"
+        }
+        foreach pin_name $slew_after {
+            puts $report "  slew left $pin_name"
+        }
     }
 
     # Put a delay cell in front of every endpoint that is short of the hold margin at FF.

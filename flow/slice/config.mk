@@ -184,7 +184,10 @@ export POST_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_post.tcl
 # guides with no net frozen (flow/common/eco_clean.tcl), so that the router repairs them as
 # between ordinary nets. With ECO_CORNER_KEEP the router's own violations after the frozen
 # route go to the clean route too (four on M2 in run slice-17-repairs).
-export ECO_STEPS           = setup hold ties clocks
+# The steps, in order: setup and slew threshold swaps, hold delay cells, tie folds and clock
+# moves. The clean route of run slice-18-rebuild left 13 pins up to 4.9 ps over the slew
+# limit at SS, and the pass of threshold swaps after it repairs setup and slew alone.
+export ECO_STEPS           = setup slew hold ties clocks
 export ECO_CORNER_SPACING  = M1 0.018 M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040
 export ECO_CORNER_ROUNDS   = 0
 export ECO_CORNER_KEEP     = 1
