@@ -24,6 +24,14 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
     # wires that detailed routing follows, and only its changed nets are routed again.
     set slew_before [sta::max_slew_violation_count]
     repair_design_helper
+
+    # Repair setup and hold on the fresh route's wires as well
+    # The stage's own timing repair runs before the fresh route, which then moved setup at SS
+    # from the repair's figure to -23.1 ps and hold at SS to -17.4 ps (run top-30-strip). This
+    # repair works on the wires that detailed routing follows, with the flow's margins.
+    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    repair_timing_helper
     log_cmd global_route -start_incremental
     log_cmd detailed_placement
     log_cmd global_route -end_incremental {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? {-resistance_aware} : {}}] \
@@ -31,6 +39,9 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
     log_cmd estimate_parasitics -global_routing
     puts "Pins over the slew limit on the fresh route: $slew_before before its repair,\
         [sta::max_slew_violation_count] after"
+    puts [format "Worst setup and hold slack on the fresh route: %.1f ps and %.1f ps before its repair,\
+        %.1f ps and %.1f ps after" $setup_before $hold_before [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
 set stage groute
