@@ -104,7 +104,7 @@ $(TOP_STAMPS)/top-groute.done: $(TOP_STAMPS)/top-groute.sha
 $(TOP_STAMPS)/top-cts.sha: $(TOP_STAMPS)/top-place.done flow-always
 	$(call write_manifest,$(TOP_STAMPS)/top-place.sha $(FLOW_ROOT)/flow/common/clock_gates.tcl \
 	    $(addprefix $(TOP_HOOKS)/,cts_pre.tcl cts_post.tcl clock_tree.tcl clock_report.tcl report_stage.tcl \
-	    column_gather.tcl) $(TOP_VIEW_DIR)/rau_slice_slow.lib $(TOP_VIEW_DIR)/rau_slice_fast.lib, \
+	    column_gather.tcl repair_retry.tcl) $(TOP_VIEW_DIR)/rau_slice_slow.lib $(TOP_VIEW_DIR)/rau_slice_fast.lib, \
 	    $(call top_settings,Global route))
 
 $(TOP_STAMPS)/top-cts.done: $(TOP_STAMPS)/top-cts.sha
@@ -116,7 +116,7 @@ $(TOP_STAMPS)/top-cts.done: $(TOP_STAMPS)/top-cts.sha
 # are in the route's manifest alone, so that a change to them keeps the global route.
 $(TOP_STAMPS)/top-grt.sha: $(TOP_STAMPS)/top-cts.done flow-always
 	$(call write_manifest,$(TOP_STAMPS)/top-cts.sha $(addprefix $(TOP_HOOKS)/,groute_pre.tcl groute_capacity.tcl \
-	    groute_post.tcl column_gather.tcl geometry.tcl), $(call top_settings,Detailed route))
+	    groute_post.tcl column_gather.tcl geometry.tcl repair_retry.tcl), $(call top_settings,Detailed route))
 
 $(TOP_STAMPS)/top-grt.done: $(TOP_STAMPS)/top-grt.sha
 	$(TOP_ORFS) do-5_1_grt

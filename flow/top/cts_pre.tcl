@@ -4,6 +4,7 @@ set top_flow [file dirname [info script]]
 source [file join $top_flow geometry.tcl]
 source [file join $top_flow clock_tree.tcl]
 source [file join $top_flow .. common clock_gates.tcl]
+source [file join $top_flow repair_retry.tcl]
 set block [ord::get_db_block]
 
 # Skip the stock metrics of this stage

@@ -41,6 +41,9 @@ if {[info commands ::detailed_placement_alone] eq ""} {
     }
 }
 
+# Go on past a failed buffer insertion in timing repair (repair_retry.tcl)
+source [file join [file dirname [info script]] repair_retry.tcl]
+
 # Hold back less wire room on M4 to M7 than the platform's quarter (groute_capacity.tcl)
 source [file join [file dirname [info script]] groute_capacity.tcl]
 groute_capacity::apply
