@@ -183,6 +183,7 @@ slice-routed-views: $(FLOW_STAMPS)/slice-route.done
 	    $(SLICE_ROUTED_WORK)/reports/asap7/rau_slice/base $(SLICE_ROUTED_WORK)/logs/asap7/rau_slice/base
 	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_ROUTED_RESULTS)/
 	cp -r $(SLICE_WORK)/objects/asap7/rau_slice/base $(SLICE_ROUTED_WORK)/objects/asap7/rau_slice/
+	cp $(SLICE_REPORTS)/5_route_drc.rpt $(SLICE_ROUTED_WORK)/reports/asap7/rau_slice/base/
 	$(SLICE_ROUTED_ORFS) do-finish
 	for corner in $(SLICE_VIEW_CORNERS); do \
 	    SLICE_VIEWS=1 $(SLICE_ROUTED_ORFS) run RUN_SCRIPT=$(SLICE_HOOKS)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
