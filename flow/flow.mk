@@ -7,9 +7,11 @@ FLOW_STAMPS = $(FLOW_ROOT)/build/flow/stamps
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage has a manifest of content hashes and settings, rewritten only when it differs.
+# Paths are written from the checkout's root, so that a manifest does not depend on where the
+# checkout lies (the slice's release compares them).
 define write_manifest
 	@mkdir -p $(dir $@)
-	@new=$@.$$$$; { sha256sum $(1); $(if $(2),$(2);) yosys -V; openroad -version; } > $$new; \
+	@new=$@.$$$$; { sha256sum $(1) | sed 's| $(FLOW_ROOT)/| |'; $(if $(2),$(2);) yosys -V; openroad -version; } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
