@@ -905,8 +905,9 @@ functional mode. Once the parasitics are read, the functional SDC is
 sourced again, so that the port budgets count from the routed tree's mean
 clock arrival, as sign-off counts them. On the budgets of ``5_route.sdc``,
 set when the tree was built, ``up_data[179]`` read +6.9 ps where sign-off
-read -2.5 ps. If no endpoint fails at either corner and the route left no
-violation, the input is copied to ``5_route.odb`` unchanged.
+read -2.5 ps. If no endpoint fails at either corner, the route left no violation
+and, where the steps include slew, no pin is over its slew limit, the
+input is copied to ``5_route.odb`` unchanged.
 
 Incremental mode
 ~~~~~~~~~~~~~~~~
@@ -921,6 +922,14 @@ as it can, without the resizer, and routes only what changed:
    of the margin or no cell is left to swap. Flops and the HB hold cells
    keep their threshold. A swap moves no pin and keeps every wire, so the
    extracted parasitics stay valid.
+#. The driver of every pin over its slew limit at SS is swapped to its
+   faster twin, round after round, until no pin is over or no driver has
+   a faster twin. Clock nets, flops and the HB hold cells are left
+   alone. A swap in the fan-in of an endpoint that then misses hold at any
+   corner is taken back. The swaps keep every wire, as above. The clean
+   route of runs slice-18-rebuild and slice-19-slew left 13 and 10 pins
+   up to 4.9 ps over the limit, and this step in the threshold pass after
+   it took run slice-19-slew's to none with one swap.
 #. Every endpoint whose hold slack at FF is below the hold margin gets a
    delay cell in front of it, scan inputs included. The cell is the
    smallest of the kit's ``HB1xp67`` to ``HB4xp67`` that takes the
@@ -938,7 +947,7 @@ as it can, without the resizer, and routes only what changed:
    pins changed or moved are destroyed, and those nets alone are routed
    again (Routing the changes below).
 
-You choose the steps with ``ECO_STEPS`` (default ``setup hold ties
+You choose the steps with ``ECO_STEPS`` (default ``setup slew hold ties
 clocks``). When the ECO has made threshold swaps alone, nothing is routed,
 the fill stays, and the database is written with every wire as it was.
 The slice's settings (``flow/slice/config.mk``) give every step, so
