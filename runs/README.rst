@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record in this folder.
 ``signoff.csv`` holds the figures of the last full sign-off run of each
-level, written by ``signoff run --record`` (run slice-18-rebuild for the
+level, written by ``signoff run --record`` (run slice-19-slew for the
 slice, run top-27-present for the top). The table
 gives the figures of each. Slack is the worst setup slack at the SS corner
 with 5% derate and 30 ps uncertainty, TNS its total, hold the worst hold
@@ -507,3 +507,21 @@ slack at FF, and overflow the global router's.
      - 234 first route, 142 at the end of the route stage; placeholder trials 322 against 283
      - none run
      - 217,629 um2 design area at global route
+   * - slice-19-slew
+     - slice
+     - the present RTL built again on a new machine from an empty build, with the ECO's slew step; synthesis to detailed route (0 violations), ECO with its clean route and threshold pass (slew 10 pins to 0), final, views, release archive, scan shift of the final netlist and a full sign-off run: SIGNOFF PASS, 27 checks
+     - -45.0 after the tree, -10.7 routed, +6.1 after the ECO, +6.1 (sign-off)
+     - 0 after the ECO
+     - +1.4 at global route, +2.7 routed, +3.9 after the ECO, +3.9 (sign-off)
+     - 0 at global route
+     - 0 router violations after the clean route; sign-off's routing and drc pass
+     - 49,371 cells after synthesis
+   * - top-31-fresh
+     - top
+     - timing repair on the route stage's fresh global route, timing repair that goes on past a failed buffer insertion (placeholder trial of the tree stage); on views of the routed slice of slice-19-slew before its ECO; stopped at the route stage's global route
+     - -71.8 after placement (ideal clocks), -8.0 after the tree, +0.3 at global route
+     - -1.3 after placement, -0.1 after the tree, 0 at global route
+     - +5.0 after the tree, +10.1 at global route (+11.8 at SS)
+     - 143 first route, 230 at the end of the route stage; placeholder trial route 157
+     - none run
+     - 217,649 um2 design area at global route

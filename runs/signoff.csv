@@ -9,18 +9,18 @@ rau_slice,bench_steady_start_ns,2510
 rau_slice,bench_two_end_ns,4010
 rau_slice,bench_two_ops_per_kcycle,163
 rau_slice,bench_two_start_ns,1010
-rau_slice,cell_area_um2,8994.26
+rau_slice,cell_area_um2,8994.81
 rau_slice,core_area_um2,24714.8
 rau_slice,die_area_um2,25503.9
 rau_slice,excepted_endpoints,0
 rau_slice,exceptions,2
-rau_slice,hold_slack_ns,0.004355
+rau_slice,hold_slack_ns,0.003858
 rau_slice,period_ns,1
-rau_slice,power_mw,17.8486
-rau_slice,setup_slack_ns,0.005041
+rau_slice,power_mw,17.8468
+rau_slice,setup_slack_ns,0.006122
 rau_slice,synth_cells,49371
 rau_slice,timed_endpoints,45788
-rau_slice,wire_length_um,599125
+rau_slice,wire_length_um,599109
 rau_top,bench_cycles,93028
 rau_top,bench_emulated_ops_per_kcycle,325
 rau_top,bench_idle_end_ns,4850

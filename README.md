@@ -8,42 +8,37 @@ a remote fetch-and-op, compare-swap or line read on the scale-up link. It is
 built in ASAP7 at 1.0 GHz as a top level, `rau_top`, with eight hardened copies
 of one pending-table slice, `rau_slice`, and 32 SRAM macros.
 
-**State: the slice was signed off on the present RTL and its rebuild misses one check; the top is not signed off.**
+**State: the slice is signed off on the present RTL; the top is not signed off.**
 The RTL changed at both levels for three faults seen at the ports. The
 pending table has 37 entries (35 before), the smallest number at which the
 workload run sustains 640 native operations per 1000 cycles with every
 seed. A held snoop waits only for the operations that were pending on its
 line when it arrived. A miss no longer loses cycles to the slice's send
 path, to its own slice's write at the flit packer or to younger requests
-of other slices. On that RTL the slice gave SIGNOFF PASS with 27 checks
-(run slice-17-repairs: setup +5.9 ps at SS, hold +5.5 ps at FF, IR drop
-0.54%, power 17.85 mW). This machine held none of that layout, so the
-slice was built again from the committed files (run slice-18-rebuild):
-its detailed route took another course, and sign-off on the new final
-ends SIGNOFF FAIL on one check, electrical, with 13 pins up to 4.9 ps
-over the 320 ps slew limit at SS in the pending table; the other 26
-checks pass (setup +5.0 ps at SS, hold +4.4 ps at FF, IR drop 0.54%,
-power 17.85 mW). The top is laid out on the present
-RTL and not signed off. Its last routed database (run top-27-present)
-ended its detailed route with 8 violations at slice 4's southwest corner,
-and sign-off on its final ended SIGNOFF FAIL: 23 checks pass and routing,
-LVS (the route's shorts), slack, electrical, clocks and IR drop fail.
-Since then the flow has second M8 and M9 straps over the whole die and
-slice clock buffers 10.8 um apart for the IR drop (1.55% and 1.50% in
-static drop trials on that final, against 1.6%), port buffers beside
-their pins, a scan enable branch for the slice scan gates, rows in the
-channel between the two legs for the up-link repeaters of slices 2 and 3,
-which had gathered at that corner, and lockup latches behind the idle
-registers on the scan chains. Run top-30-strip builds all of these to the
-route stage's global route on the rebuilt slice's routed views: 142
-overflow units (531 in run top-27-present), 4 of them at that corner
-where run top-29-grid had 361, setup -23.1 ps at SS, hold +2.5 ps at FF
-and -17.4 ps at SS, 269 pins over the slew limit. Its detailed route,
-ECO, final and sign-off are not reached (runs/top-27-present.rst,
-runs/top-30-strip.rst).
+of other slices. The machine was replaced again and held no layout, so
+the slice was built once more from the committed files with the ECO's
+slew step (run slice-19-slew): SIGNOFF PASS with 27 checks (setup +6.1 ps at SS, hold +3.9 ps at FF, no pin over the slew limit, IR drop 0.54%, power 17.85 mW). Its hand-off files are
+kept in `release/` (`make slice-release`, `make slice-restore`), so that
+the top can be built where the slice has not been. The top is laid out
+on the present RTL and not signed off. Its last routed database (run
+top-27-present) ended its detailed route with 8 violations at slice 4's
+southwest corner, and sign-off on its final ended SIGNOFF FAIL: 23
+checks pass and routing, LVS (the route's shorts), slack, electrical,
+clocks and IR drop fail. Since then the flow has second M8 and M9 straps
+over the whole die and slice clock buffers 10.8 um apart for the IR drop
+(1.55% and 1.50% in static drop trials on that final, against 1.6%),
+port buffers beside their pins, a scan enable branch for the slice scan
+gates, rows in the channel between the two legs, lockup latches behind
+the idle registers on the scan chains, and a timing repair on the route
+stage's fresh global route. Run top-31-fresh builds all of these to the
+route stage's global route on the rebuilt slice's routed views: setup
++0.3 ps at SS and hold +10.1 ps at FF, none failing, 230 overflow units
+(27 at the corner of run top-27-present's violations), 266 pins over
+the slew limit. Its detailed route, ECO, final and sign-off are not
+reached (runs/top-27-present.rst, runs/top-31-fresh.rst).
 `signoff/pending` lists every miss with its figure.
 
-![Final slice](runs/slice-17-final.png)
+![Final slice](runs/slice-19-final.png)
 
 ## Targets and results
 
@@ -58,19 +53,19 @@ runs/top-30-strip.rst).
 | flops behind clock gates | at least 90% | slice 91.5% (90 late-enabled flops left out on purpose), top 94.1% | the same syntheses |
 | slice utilization | 52% | 51.8% on the 92.88 um strip | `make slice-check`, ae4e2a2 |
 | slice setup slack at placement, SS, 5% derate | at least -50 ps for the trial | -135 ps register to register | runs/slice-07-place |
-| slice setup slack after the clock tree, SS | 0 | present RTL: -45.0 ps after the tree, -19.0 ps at global route, -19.1 ps routed; after the ECO (15 threshold swaps, 31 hold delay cells), its clean route and a setup pass of 10 swaps +5.9 ps in sign-off, hold at FF +5.5 ps | runs/slice-17-repairs |
-| slice clock insertion delay, SS | 180 ps (plan) | 354.0 ps in sign-off of the final slice (skew 60.3 ps, clock slew 39.3 ps); 393.7 ps mean at global route | runs/slice-17-repairs |
-| top setup slack, SS | 0 | present RTL: -12.2 ps after the tree (166 endpoints, the scale-up receive queue), -23.1 ps at the route stage's global route (103 endpoints, the window match's `slot_hit`), run top-30-strip; in run top-27-present -0.5 ps after the tree (2 endpoints), -28.1 ps at the route stage's global route, -70.6 ps in sign-off of the final top without the ECO (174 endpoints, slice 7's down link, the window match, the snoop queue's slice hash); shift mode -478.8 ps from `scan_en` to `scan_out[20]`. Earlier RTL: final top -111.5 ps at the window match's input paths | runs/top-30-strip, runs/top-27-present, runs/top-26-column |
-| top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 335.6 to 367.3 ps after the tree and 320.2 to 377.5 ps at the route stage's global route, slice-facing registers up to 96.2 ps off at SS (run top-30-strip); earlier 320.6 to 365.5 ps after the tree on the rebuilt slice's views (200.2 to 231.2 ps at FF), slice-facing registers up to 51.8 ps off at SS and 72.3 ps at FF; 302.0 to 347.0 ps at global route with resistance-aware layers | runs/top-30-strip, runs/top-25-links |
-| top hold, FF | 0 (10 ps margin in repair) | present RTL: -4.6 ps after the tree (4,098 hold buffers, one scan input), +2.5 ps at FF and -17.4 ps at SS at the route stage's global route, run top-30-strip; in run top-27-present -17.1 ps after the tree (503 hold buffers); in sign-off of the final top without the ECO -4.4 ps at FF (6 endpoints) and -10.1 ps at SS (10, host writeback inputs). Earlier RTL: final top -50.8 ps (40 endpoints) without the ECO | runs/top-30-strip, runs/top-27-present, runs/top-26-column |
-| scan chains | 4 a slice, 8 in the top, balanced within 10% | slice 2,580 to 2,581 flops a chain, shift simulation passes on the final netlist | `make slice-check`, `make scan-shift-slice SCAN_STAGE=6_final`, runs/slice-13-route |
+| slice setup slack after the clock tree, SS | 0 | present RTL: -45.0 ps after the tree, -10.7 ps routed; after the ECO (21 threshold swaps for setup, 5 for slew, 40 hold delay cells), its clean route and a threshold pass of 3 setup and 1 slew swaps +6.1 ps in sign-off, hold at FF +3.9 ps | runs/slice-19-slew |
+| slice clock insertion delay, SS | 180 ps (plan) | 354.3 ps in sign-off of the final slice (skew 63.3 ps, clock slew 38.5 ps); 393.7 ps mean at global route | runs/slice-19-slew |
+| top setup slack, SS | 0 | present RTL: -8.0 ps after the tree (35 endpoints), +0.3 ps at the route stage's global route after its repair on the fresh route (run top-31-fresh, on views of the routed slice before its ECO); in run top-27-present -70.6 ps in sign-off of the final top without the ECO (174 endpoints), and in shift mode -478.8 ps from `scan_en` to `scan_out[20]` before the scan enable branch | runs/top-31-fresh, runs/top-27-present |
+| top slice clock pins, SS | 220 ps (plan), slice-facing registers within 30 ps | 332.8 to 356.8 ps after the tree and 320.1 to 371.2 ps at the route stage's global route; slice-facing registers up to +27.3 ps (SS) and -56.6 ps (FF) off the slice registers after the tree, -48.5 ps and -70.2 ps at global route (run top-31-fresh) | runs/top-31-fresh |
+| top hold, FF | 0 (10 ps margin in repair) | present RTL: +5.0 ps after the tree, +10.1 ps at FF and +11.8 ps at SS at the route stage's global route (run top-31-fresh); in sign-off of run top-27-present's final without the ECO -4.4 ps at FF and -10.1 ps at SS | runs/top-31-fresh, runs/top-27-present |
+| scan chains | 4 a slice, 8 in the top, balanced within 10% | slice 2,609 to 2,610 flops a chain, shift simulation passes on the final netlist of run slice-19-slew | `make slice-check`, `make scan-shift-slice SCAN_STAGE=6_final`, runs/slice-19-slew |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 100% (30 of 30) and 95% (19 of 20) in control; top 93% (28 of 30) and 100% in control. The three survivors (two slice clock gate enables in the top, the slice's table load) are caught by `make check-slice-gates`, which sign-off does not count | signoff mutants, run func-slice-20 on commit 3f1cb67 and run func-top-21 on the window match's present form |
 | RTL lines and branches covered | at least 90% | 100% at both levels (slice 583 lines, 369 branches; top 1,034 and 578) | signoff coverage, runs func-slice-20 and func-top-21 |
 | SLVT share | at most 35% | slice 1.1% after global route (652 of 61,013 cells), 0% placed at both levels | runs/slice-13-route; `make check-threshold`, placed databases of 2f3269a |
 | idle and two-slice power | at most 15% and 40% of full load | 12.2% and 34.6% on the globally routed slice, 9.3% and 32.3% after leakage recovery (estimates, placement views with ideal clocks) | `make check-power-ratio`, runs/slice-10-leakage |
 | static IR drop at 1.25 times full load | 3% per rail, shared 1% slice and 2% top | slice 1.28% (VSS) on the globally routed slice, over its share, top 1.04% (estimates, with no drop read at no load); signoff's own drop on the routed slice at full load was 3.51% (VSS) against 0.8% at the wait list's SRAM in run slice-12-route and is 0.50% (VSS) and 0.48% (VDD) in run slice-13-route | `make check-ir-margin`, doc/own_checks.rst, runs/checks-01-ir-offset, runs/slice-12-route, runs/slice-13-route |
-| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written (run slice-17-repairs); top: routed on the present RTL with 8 router violations, which sign-off's routing check finds and its LVS reads as 5 shorts; GDS written, hand-off views not (run top-27-present); on the earlier RTL 0 detailed route violations and a GDS (run top-26-column) | runs/slice-17-repairs, `signoff run` slice-17 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL in run slice-18-rebuild, the slice built again on this machine: 26 checks pass, electrical fails (13 pins up to 4.9 ps over the slew limit at SS; setup +5.0 ps, hold +4.4 ps). SIGNOFF PASS in run slice-17-repairs on the present RTL: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +5.9 ps at SS, hold +5.5 ps at FF, clock slew 39.3 ps, IR drop 0.54%, power 17.85 mW); on the earlier RTL SIGNOFF PASS in run slice-16-clean | runs/slice-18-rebuild, runs/slice-17-repairs, runs/slice-16-clean, `signoff run` slice-18 and slice-17 |
+| routing, DRC, LVS, GDS, hand-off views | clean | slice: no router violation, sign-off's routing, DRC and LVS pass, GDS, LEF and Liberty at SS, TT and FF written and kept in `release/` (run slice-19-slew); top: routed on the present RTL with 8 router violations, which sign-off's routing check finds and its LVS reads as 5 shorts; GDS written, hand-off views not (run top-27-present); later tops stop at global route (run top-31-fresh) | runs/slice-19-slew, runs/top-27-present, `signoff run` slice-19 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in run slice-19-slew on the present RTL: 27 checks pass (routing, DRC, LVS, equivalence, gate-level simulation, setup +6.1 ps at SS, hold +3.9 ps at FF, no pin over the slew limit, clock slew 38.5 ps, IR drop 0.54%, power 17.85 mW) | runs/slice-19-slew, `signoff run` slice-19 |
 
 Figures from runs on placeholder slice views, on placement parasitics or
 on the SRAM macros' typical-only model are estimates. The runs
@@ -93,6 +88,7 @@ bench with `--only lock,design,bench,mutants,coverage` (doc/verification.rst).
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items |
 | `doc/` | the specification, interface, design review, sizing, verification plan and models |
 | `runs/` | run records with report excerpts and layout pictures |
+| `release/` | the hardened slice's hand-off files as one archive, with a note of the commit and manifest that built them (generated by `make slice-release`) |
 
 ## Tools
 
@@ -118,6 +114,8 @@ scale-up pin check and that check's failing case. Other targets:
 | `make model` | the two Murphi models, outside CI |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-check` | the slice flow to placement, with scan, and its floorplan check |
 | `make slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | the slice's clock tree, route, timing ECO on the routed database, GDS and hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
+| `make slice-routed-views` | views of the routed slice as its results hold it (before the ECO while the ECO runs), in `build/flow_routed`, so that the top can be built on them with `TOP_SLICE_VIEWS=hardened SLICE_RESULTS=build/flow_routed/results/asap7/rau_slice/base` |
+| `make slice-release`, `slice-restore` | the hardened slice's hand-off files as one archive in `release/` (written from a built slice), and that archive unpacked into the slice's results on a machine that has not built the slice, with its SPEF extracted again; the restore stops when the archive was built from other slice inputs than the present ones, unless `SLICE_RELEASE_ANY=1` |
 | `make slice-groute` | the slice's global route with its repairs, to judge a change before `slice-route` goes on to detailed route |
 | `make slice-ir ODB=...` | an estimate of the static drop of any slice database, fed at its M6 pins as sign-off feeds it (doc/slice.rst) |
 | `make slice-leakage` | the route stage's leakage recovery on its own, on a database in the slice's results (`LEAKAGE_INPUT`) |
@@ -142,23 +140,24 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   (setup -70.6 ps, hold -4.4 ps at FF, slew, static IR drop 4.1% at the
   slice clock buffers by the column's south edge, one clock pin at
   84.3 ps slew at TT, the 8 violations; runs/top-27-present.rst). Run
-  top-30-strip carries every fix found since and stops at the route
-  stage's global route (142 overflow units, most of them in two
-  horizontal bands over slice 5 where slice 6's up links cross it; setup
-  -23.1 ps, hold -17.4 ps at SS, 269 slew violations, slice-facing
-  registers up to 96.2 ps off the slice registers). Next: its detailed
-  route, the ECO with the dont-use list on the final slice's views, the
-  whole-database route after it where the frozen route leaves
-  violations, final and sign-off; the static drop of the new grid has
-  been read only in trials on run top-27-present's final (1.55% against
-  1.6%).
-- The rebuilt slice (run slice-18-rebuild) misses sign-off's slew limit
-  at 13 pins of its pending table by up to 4.9 ps after the ECO's clean
-  route. Threshold swaps of their drivers on the final's routed database
-  keep every wire; the stage for them is not written. Its margins are
-  thin as the earlier final's were: setup +5.0 ps at SS and hold +4.4 ps
-  at FF, and sign-off's notes on closing report hold inside a block 4 to
-  6 ps worse in flat timing than alone.
+  top-31-fresh carries every fix found since and stops at the route
+  stage's global route with timing met there (230 overflow units, most
+  of them single units in horizontal bands over slice 5 where the up
+  links of slices 6 and 7 cross it; 266 slew violations; slice-facing
+  registers up to 70.2 ps off the slice registers at FF). Next, on the
+  released final slice (`make slice-restore`, then the top's targets with
+  `TOP_SLICE_VIEWS=hardened`): the top from placement to its detailed
+  route (about 2.6 hours on ten threads and 37 GB, which cannot run beside
+  the slice's routes), the ECO, the whole-database route after it where
+  the frozen route leaves violations, final and sign-off; the static drop
+  of the new grid has been read only in trials on run top-27-present's
+  final (1.55% against 1.6%). The top's build to its sign-off takes
+  longer than one session, so it needs a build that lasts between
+  sessions.
+- The slice's margins are thin: setup +6.1 ps at SS and hold
+  +3.9 ps at FF in sign-off (run slice-19-slew), and sign-off's notes
+  on closing report hold inside a block 4 to 6 ps worse in flat timing
+  than alone.
 - Flat timing has not been run on routed views of both levels.
   The slice's clock insertion delay is 354 ps at SS against the plan's
   180 ps, and its final utilization 55.6% (cells and SRAMs over the core,
@@ -195,15 +194,15 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   overflow removal, the strip's register order, wider notch channels and
   moves of the host chains' buffers and registers were tried and not
   kept (runs top-20-groute, top-22-trials, top-23-capacity).
-- The slice rebuilds to its views in about 5 hours on this machine (run
-  slice-18-rebuild: 28 minutes to global route on eight threads, 1 hour
-  53 minutes of detailed route and 2 hours 5 minutes of the ECO's clean
-  route on ten), and its sign-off takes 21 to 32 minutes (runs
-  slice-16-clean, slice-17-repairs). The rebuild repeats the earlier run
-  exactly through global route; the detailed router's passes differ
-  between machines at the same thread count. Where the machine is
-  replaced, every layout is lost and both levels are built again from
-  the committed files.
+- The slice rebuilds to its views in about 5.5 hours on this machine
+  (run slice-19-slew: 25 minutes to global route on eight threads, 2
+  hours 11 minutes of detailed route and 2 hours 27 minutes of the ECO's
+  clean route on ten, beside the top's runs), and its sign-off takes
+  about 26 minutes. The rebuild repeats the earlier run exactly through
+  global route; the detailed router's passes differ between runs at the
+  same thread count. Where the machine is replaced, every layout is lost:
+  the slice's final comes back from `release/` in a minute, the top is
+  built again from the committed files.
 - The order of an atomic and a later writeback of its line is free in
   the interface until the slice's table has taken the atomic, since the
   top lets a writeback pass requests that wait for slice credit to avoid
